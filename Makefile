@@ -61,7 +61,7 @@ synth: $(SYNTH_NETLIST)
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS) tools/tools.mk,$(SYNTH_NETLIST),$(PNR_FLOW_ARGS)))
 
 $(BUILD)/floorplan.def: $(STAMPS)/floorplan
-	@echo "floorplan: sizing the outline from $(SYNTH_NETLIST)"
+	@echo "floorplan: the frozen outline around $(SYNTH_NETLIST)"
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --top $(TOP) --lef $(LEF_FILES) --out $(BUILD)/floorplan
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v

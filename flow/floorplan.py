@@ -8,7 +8,9 @@ import re
 import sys
 from pathlib import Path
 
-UTILIZATION = 0.52
+# outline at RTL freeze, sized then for 52% starting utilization
+FROZEN_CORE = (1961.76, 1961.82)
+FROZEN_DIE = 2692.0
 KEEPOUT = 300.0
 
 # pad ring depth: seal ring zone, bond pad and pad cell
@@ -205,23 +207,22 @@ def main():
     print(f"floorplan: standard cells {stdcell_area:.0f} um2, {len(srams)} SRAMs {sram_area:.0f} um2, "
           f"{len(pads)} pads")
 
-    # size a square core, a whole number of rows high, nearest the utilization
-    rows_wanted = math.sqrt((stdcell_area + sram_area) / UTILIZATION) / row_height
-    sizes = []
-    for rows in (math.floor(rows_wanted), math.ceil(rows_wanted)):
-        height = round(rows * row_height, 3)
-        width = snap(height, site_width)
-        sizes.append((abs((stdcell_area + sram_area) / (width * height) - UTILIZATION), width, height))
-    _, core_width, core_height = min(sizes)
+    # The outline was frozen with the RTL: the core and die below held the frozen netlist at 52%.
+    core_width, core_height = FROZEN_CORE
+    die = FROZEN_DIE
     utilization = (stdcell_area + sram_area) / (core_width * core_height)
-    print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, utilization {100 * utilization:.2f}%")
+    print(f"floorplan: frozen core {core_width:.2f} x {core_height:.2f} um, starting utilization "
+          f"{100 * utilization:.2f}%")
+    if abs(core_height / row_height - round(core_height / row_height)) > 1e-6:
+        sys.exit(f"floorplan: the frozen core height {core_height} is not a whole number of rows")
 
-    # size the die
+    # place the core in the die, and check that the pad ring fits
     io_depth = SEALRING_OFFSET + BONDPAD + PAD_DEPTH
-    die = core_width + 2 * (RING_GAP + io_depth)
     longest = max(len(order) for order in PADS.values())
     pad_limited = longest * PAD_WIDTH + (longest + 1) * MIN_PAD_GAP + 2 * io_depth
-    die = snap(max(die, pad_limited), IO_SITE, up=True)
+    needed = max(core_width + 2 * (RING_GAP + io_depth), pad_limited)
+    if needed > die + 1e-6:
+        sys.exit(f"floorplan: the frozen die of {die} um is short of the {needed:.2f} um that the ring needs")
     core_x = snap((die - core_width) / 2, TRACK_X)
     core_y = snap((die - core_height) / 2, row_height)
     core = (core_x, core_y, round(core_x + core_width, 3), round(core_y + core_height, 3))
