@@ -30,7 +30,7 @@ FLOW_LOGS := $(BUILD)/flow/logs/ihp-sg13g2/$(TOP)/base
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(shell command -v $(PNR_EXE)) $(PNR_FLOW_ARGS)
 PNR = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
-FLOORPLAN_SCRIPTS := flow/config.mk flow/keep_cells.tcl flow/floorplan.py flow/io_placement.tcl flow/tracks.tcl flow/fastroute.tcl \
+FLOORPLAN_SCRIPTS := flow/config.mk flow/keep_cells.tcl flow/floorplan.py flow/io_placement.tcl flow/tracks.tcl flow/fastroute.tcl flow/clock_root.tcl \
 	flow/scan_swap.tcl flow/macro_placement.tcl flow/rows.tcl flow/pdn.tcl flow/export.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/export.tcl
 

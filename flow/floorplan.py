@@ -38,6 +38,10 @@ CHANNEL = 120.0
 # The engines, the match flops and the buffer control sit between the banks and the state SRAM.
 ENGINE_BAND = 200.0
 
+# The registers and gates on the ungated core clock gather at the spine's mouth, below the engines, so
+# that the part of the tree that runs at idle stays short.
+CLOCK_ROOT_HEIGHT = 120.0
+
 # The link DDR registers keep a strip beside the east pads, outside the replay SRAM.
 EAST_STRIP = 80.0
 REPLAY_GAP = 20.0
@@ -315,6 +319,7 @@ def main():
         (west_x, round(row_base[2] + bank_height, 3), round(east_x + bank_width, 3), row_base[3]),
     ]
     spine = (round(west_x + bank_width, 3), core[1], east_x, round(block_top, 3))
+    clock_root = (spine[0], spine[3], spine[2], round(spine[3] + CLOCK_ROOT_HEIGHT, 3))
 
     # place the state SRAM above the engines, pins facing south
     state = [(m, n) for m, n in srams if "u_state_ram" in n]
@@ -364,7 +369,8 @@ def main():
         f"set ::floorplan_bondpad {BONDPAD:.3f}\n"
         f"set ::floorplan_pads [list \\\n  {tcl_list(pad_places)}]\n"
         f"set ::floorplan_macros [list \\\n  {tcl_list(macro_places)}]\n"
-        f"set ::floorplan_keepout {{{' '.join(f'{v:.3f}' for v in keepout)}}}\n")
+        f"set ::floorplan_keepout {{{' '.join(f'{v:.3f}' for v in keepout)}}}\n"
+        f"set ::floorplan_clock_root {{{' '.join(f'{v:.3f}' for v in clock_root)}}}\n")
     (out / "floorplan.json").write_text(json.dumps({
         "stdcell_area_um2": round(stdcell_area, 3),
         "sram_area_um2": round(sram_area, 3),
@@ -374,6 +380,7 @@ def main():
         "keepout": list(keepout),
         "channels": channels,
         "spine": list(spine),
+        "clock_root": list(clock_root),
         "pads": {row: names for row, names in ring.items()},
         "macros": [{"name": n, "x": x, "y": y, "orient": o} for n, x, y, o in macro_places],
     }, indent=1) + "\n")

@@ -55,3 +55,6 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites $site_width
   }
 }
+
+# gather the ungated core clock's registers at the clock root
+source [file join [file dirname [info script]] clock_root.tcl]
