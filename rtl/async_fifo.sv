@@ -41,6 +41,7 @@ module async_fifo #(
   logic [DEPTH-1:0] entry_clk;
 
   logic wr_running;
+  logic wr_pointer_clk;
   logic [ADDR_BITS:0] wr_binary;
   logic [ADDR_BITS:0] wr_binary_next;
   logic [ADDR_BITS:0] wr_gray;
@@ -49,6 +50,7 @@ module async_fifo #(
   logic write_accept;
 
   logic rd_running;
+  logic rd_pointer_clk;
   logic [ADDR_BITS:0] rd_binary;
   logic [ADDR_BITS:0] rd_binary_next;
   logic [ADDR_BITS:0] rd_gray;
@@ -109,7 +111,15 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+  // The pointers sit behind the cross-domain reset too, so each side gates its own.
+  clock_gate u_wr_pointer_gate (
+    .clk(wr_clk),
+    .enable(write_accept),
+    .scan_en(scan_en),
+    .gated_clk(wr_pointer_clk)
+  );
+
+  always_ff @(posedge wr_pointer_clk or negedge wr_side_rst_n) begin
     if (!wr_side_rst_n) begin
       wr_binary <= '0;
       wr_gray <= '0;
@@ -177,7 +187,14 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+  clock_gate u_rd_pointer_gate (
+    .clk(rd_clk),
+    .enable(read_accept),
+    .scan_en(scan_en),
+    .gated_clk(rd_pointer_clk)
+  );
+
+  always_ff @(posedge rd_pointer_clk or negedge rd_side_rst_n) begin
     if (!rd_side_rst_n) begin
       rd_binary <= '0;
       rd_gray <= '0;

@@ -5,6 +5,7 @@ module link_phy
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   output logic clock_request,
   input  logic clock_on,
 
@@ -34,6 +35,10 @@ module link_phy
   logic half_good;
   logic word_first;
   logic [15:0] low_half;
+  logic take_low;
+  logic take_word;
+  logic low_clk;
+  logic word_clk;
   logic held_valid;
   logic held_start;
   logic [31:0] held_word;
@@ -43,6 +48,8 @@ module link_phy
   logic discarding;
 
   logic tx_phase;
+  logic tx_busy;
+  logic send_clk;
   logic sending;
   logic separator;
   logic head_start;
@@ -88,16 +95,13 @@ module link_phy
       second_half <= 1'b0;
       half_good <= 1'b0;
       word_first <= 1'b0;
-      low_half <= '0;
       held_valid <= 1'b0;
       held_start <= 1'b0;
-      held_word <= '0;
     end else if (!receiving || !second_half) begin
       if (rise_byte[8]) begin
         receiving <= 1'b1;
         second_half <= 1'b1;
         half_good <= fall_capture[8];
-        low_half <= {fall_capture[7:0], rise_byte[7:0]};
         if (!receiving) begin
           word_first <= 1'b1;
         end
@@ -109,11 +113,45 @@ module link_phy
       second_half <= 1'b0;
       held_valid <= 1'b1;
       held_start <= word_first;
-      held_word <= {fall_capture[7:0], rise_byte[7:0], low_half};
       word_first <= 1'b0;
     end else begin
       receiving <= 1'b0;
       held_valid <= 1'b0;
+    end
+  end
+
+  // The half words take a clock only when a byte pair arrives, since the wire idles between frames.
+  // Synthesis infers no gate in this module, because its outputs are selected by the clock.
+  assign take_low = (~receiving | ~second_half) & rise_byte[8];
+  assign take_word = receiving & second_half & word_complete;
+
+  clock_gate u_low_gate (
+    .clk(clk),
+    .enable(take_low),
+    .scan_en(scan_en),
+    .gated_clk(low_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(take_word),
+    .scan_en(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_half <= '0;
+    end else begin
+      low_half <= {fall_capture[7:0], rise_byte[7:0]};
+    end
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_word <= '0;
+    end else begin
+      held_word <= {fall_capture[7:0], rise_byte[7:0], low_half};
     end
   end
 
@@ -144,6 +182,24 @@ module link_phy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_phase <= 1'b0;
+    end else begin
+      tx_phase <= ~tx_phase;
+    end
+  end
+
+  // The send registers take a clock only while a frame goes out or they still hold one of its words:
+  // between frames they hold zeros, which they would only load again.
+  assign tx_busy = send_word | sending | separator | high_ctl | (|high_half) | (|pair_rise) | (|pair_fall);
+
+  clock_gate u_send_gate (
+    .clk(clk),
+    .enable(tx_busy),
+    .scan_en(scan_en),
+    .gated_clk(send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sending <= 1'b0;
       separator <= 1'b0;
       high_half <= '0;
@@ -151,7 +207,6 @@ module link_phy
       pair_rise <= '0;
       pair_fall <= '0;
     end else begin
-      tx_phase <= ~tx_phase;
       if (tx_phase) begin
         pair_rise <= {high_ctl, high_half[7:0]};
         pair_fall <= {high_ctl, high_half[15:8]};

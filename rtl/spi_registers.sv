@@ -6,6 +6,7 @@ module spi_registers
   input  logic clk,
   input  logic gated_clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic clock_on,
   output logic clock_request,
   input  logic role,
@@ -152,6 +153,9 @@ module spi_registers
   logic crc_error_sync;
   logic crc_error_last;
   logic [15:0] crc_errors;
+  logic token_count;
+  logic crc_count;
+  logic counter_clk;
 
   // find SCLK edges in the sampled stream
   assign sclk_rise = spi_sclk_sync & ~sclk_last & ~spi_cs_n_sync;
@@ -407,15 +411,32 @@ module spi_registers
     if (!rst_n) begin
       token_error_last <= 1'b0;
       crc_error_last <= 1'b0;
-      token_errors <= 16'h0000;
-      crc_errors <= 16'h0000;
     end else begin
       token_error_last <= token_error_sync;
       crc_error_last <= crc_error_sync;
-      if (token_error_sync != token_error_last & token_errors != 16'hFFFF) begin
+    end
+  end
+
+  // The counters take a clock only in a cycle that counts, since they sit on the free clock.
+  assign token_count = token_error_sync != token_error_last & token_errors != 16'hFFFF;
+  assign crc_count = crc_error_sync != crc_error_last & crc_errors != 16'hFFFF;
+
+  clock_gate u_counter_gate (
+    .clk(clk),
+    .enable(token_count | crc_count),
+    .scan_en(scan_en),
+    .gated_clk(counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_errors <= 16'h0000;
+      crc_errors <= 16'h0000;
+    end else begin
+      if (token_count) begin
         token_errors <= token_errors + 16'h0001;
       end
-      if (crc_error_sync != crc_error_last & crc_errors != 16'hFFFF) begin
+      if (crc_count) begin
         crc_errors <= crc_errors + 16'h0001;
       end
     end

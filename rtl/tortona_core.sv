@@ -536,6 +536,7 @@ module tortona_core
   link_phy u_link_phy (
     .clk(link_phy_clk),
     .rst_n(link_rst_n),
+    .scan_en(scan_en),
     .clock_request(link_phy_request),
     .clock_on(link_phy_clock_on),
     .link_rx_data(link_rx_data),
@@ -1001,6 +1002,7 @@ module tortona_core
     .clk(core_clk),
     .gated_clk(spi_registers_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .clock_on(spi_registers_clock_on),
     .clock_request(spi_registers_request),
     .role(role),

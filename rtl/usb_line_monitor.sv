@@ -69,10 +69,14 @@ module usb_line_monitor (
   bus_t next_state;
   logic [1:0] stable_state;
   logic [11:0] stable_count;
+  logic stable_restart;
   logic line_settled;
   logic [19:0] idle_count;
+  logic idle_clear;
+  logic idle_carry;
   logic idle_long;
   logic [15:0] unit_count;
+  logic unit_end;
   logic [10:0] units;
   logic restart_units;
   logic busy_seen;
@@ -106,28 +110,59 @@ module usb_line_monitor (
   end
 
   // a line state counts once it has held for a sixteenth of a chirp unit
+  // The upper bits step only on a carry out of the low four, so that they take a clock once in 16 cycles.
+  assign stable_restart = line_state != stable_state | ~role & ~attach_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stable_state <= LINE_SE0;
-      stable_count <= 12'd0;
-    end else if (line_state != stable_state | ~role & ~attach_seen) begin
+      stable_count[3:0] <= 4'd0;
+    end else if (stable_restart) begin
       stable_state <= line_state;
-      stable_count <= 12'd0;
+      stable_count[3:0] <= 4'd0;
     end else if (stable_count != 12'hFFF) begin
-      stable_count <= stable_count + 12'd1;
+      stable_count[3:0] <= stable_count[3:0] + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stable_count[11:4] <= 8'd0;
+    end else if (stable_restart) begin
+      if (stable_count[11:4] != 8'd0) begin
+        stable_count[11:4] <= 8'd0;
+      end
+    end else if (stable_count != 12'hFFF & stable_count[3:0] == 4'hF) begin
+      stable_count[11:4] <= stable_count[11:4] + 8'd1;
     end
   end
 
   assign line_settled = stable_count >= chirp_time[15:4];
 
-  // time without bus traffic
+  // Time without bus traffic. The upper bits step only on a carry out of the low six, so that they
+  // take a clock once in 64 cycles while the bus idles.
+  assign idle_clear = rx_busy | port_line_busy | (state != BUS_HIGH_SPEED & state != BUS_FULL_SPEED);
+  assign idle_carry = ~idle_long & idle_count[5:0] == 6'h3F;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_count <= 20'd0;
-    end else if (rx_busy | port_line_busy | (state != BUS_HIGH_SPEED & state != BUS_FULL_SPEED)) begin
-      idle_count <= 20'd0;
+      idle_count[5:0] <= 6'd0;
+    end else if (idle_clear) begin
+      idle_count[5:0] <= 6'd0;
     end else if (!idle_long) begin
-      idle_count <= idle_count + 20'd1;
+      idle_count[5:0] <= idle_count[5:0] + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count[19:6] <= 14'd0;
+    end else if (idle_clear) begin
+      if (idle_count[19:6] != 14'd0) begin
+        idle_count[19:6] <= 14'd0;
+      end
+    end else if (idle_carry) begin
+      idle_count[19:6] <= idle_count[19:6] + 14'd1;
     end
   end
 
@@ -140,21 +175,41 @@ module usb_line_monitor (
     end
   end
 
-  // chirp units since the state began
+  // Chirp units since the state began. The upper bits of the cycle count change only on a carry out of
+  // the low five or when they are cleared, so that they take a clock once in 32 cycles.
+  assign unit_end = unit_count >= chirp_time - 16'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      unit_count <= 16'd0;
+      unit_count[4:0] <= 5'd0;
+    end else if (restart_units | unit_end) begin
+      unit_count[4:0] <= 5'd0;
+    end else begin
+      unit_count[4:0] <= unit_count[4:0] + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_count[15:5] <= 11'd0;
+    end else if (restart_units | unit_end) begin
+      if (unit_count[15:5] != 11'd0) begin
+        unit_count[15:5] <= 11'd0;
+      end
+    end else if (unit_count[4:0] == 5'h1F) begin
+      unit_count[15:5] <= unit_count[15:5] + 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       units <= 11'd0;
     end else if (restart_units) begin
-      unit_count <= 16'd0;
-      units <= 11'd0;
-    end else if (unit_count >= chirp_time - 16'd1) begin
-      unit_count <= 16'd0;
-      if (units != 11'h7FF) begin
-        units <= units + 11'd1;
+      if (units != 11'd0) begin
+        units <= 11'd0;
       end
-    end else begin
-      unit_count <= unit_count + 16'd1;
+    end else if (unit_end & units != 11'h7FF) begin
+      units <= units + 11'd1;
     end
   end
 
