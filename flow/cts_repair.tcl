@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] link_clock.tcl]
 
+# run the always-on branch without its delay chains
+source $::env(FLOORPLAN_DATA)
+source [file join [file dirname [info script]] clock_root_chains.tcl]
+
 # Read the constraints again with the tree built, so that the port budgets count from the tree's real
 # latency and not from an ideal clock.
 set ::clock_tree_built 1
