@@ -108,6 +108,9 @@ module clock_reset
 
   logic strap_sync;
   logic [1:0] strap_settle;
+  logic settle_step;
+  logic settle_clk;
+  logic heartbeat_step;
 
   logic utmi_heartbeat;
   logic heartbeat_sync;
@@ -132,6 +135,8 @@ module clock_reset
   logic remote_connect;
   logic far_absent;
   logic [5:0] events_pending;
+  logic event_change;
+  logic event_clk;
 
   logic host_engine_enable;
   logic device_engine_enable;
@@ -260,7 +265,18 @@ module clock_reset
     .sync_out(strap_sync)
   );
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The strap and heartbeat counters take a clock only while they count, since they sit on the free clock.
+  assign heartbeat_step = heartbeat_sync != heartbeat_last & heartbeats != 3'd7;
+  assign settle_step = strap_settle != 2'd3 | heartbeat_step | ~utmi_suspendm & heartbeats != 3'd0;
+
+  clock_gate u_settle_gate (
+    .clk(core_clk),
+    .enable(settle_step),
+    .scan_en(scan_en),
+    .gated_clk(settle_clk)
+  );
+
+  always_ff @(posedge settle_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       strap_settle <= 2'd0;
       role <= 1'b0;
@@ -334,14 +350,18 @@ module clock_reset
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       heartbeat_last <= 1'b0;
-      heartbeats <= 3'd0;
     end else begin
       heartbeat_last <= heartbeat_sync;
-      if (!utmi_suspendm) begin
-        heartbeats <= 3'd0;
-      end else if (heartbeat_sync != heartbeat_last & heartbeats != 3'd7) begin
-        heartbeats <= heartbeats + 3'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge settle_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      heartbeats <= 3'd0;
+    end else if (!utmi_suspendm) begin
+      heartbeats <= 3'd0;
+    end else if (heartbeat_step) begin
+      heartbeats <= heartbeats + 3'd1;
     end
   end
 
@@ -421,8 +441,19 @@ module clock_reset
   assign usb_suspend_event = suspend_seen;
   assign usb_resume_event = resume_seen;
 
-  // queue one event of each kind for the active engine, oldest kinds first
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // Queue one event of each kind for the active engine, oldest kinds first. The queue takes a clock
+  // only when an event arrives or leaves.
+  assign event_change = bus_event_valid & bus_event_ready | bus_reset_seen | suspend_seen | resume_seen
+                      | disconnect_seen | connect_seen;
+
+  clock_gate u_event_gate (
+    .clk(core_clk),
+    .enable(event_change),
+    .scan_en(scan_en),
+    .gated_clk(event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       events_pending <= 6'd0;
     end else begin

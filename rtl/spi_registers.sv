@@ -143,6 +143,7 @@ module spi_registers
   logic [6:0] irq_status;
   logic [6:0] irq_clear;
   logic [6:0] irq_set;
+  logic irq_clk;
   logic bist_done_last;
   logic far_done_event;
 
@@ -388,12 +389,26 @@ module spi_registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_done_last <= 1'b0;
-      irq_status <= 7'd0;
       irq_n <= 1'b1;
     end else begin
       bist_done_last <= bist_done;
-      irq_status <= irq_status & ~irq_clear | irq_set;
       irq_n <= (irq_status & irq_enable) == 7'd0;
+    end
+  end
+
+  // the status bits take a clock only when one is set or cleared
+  clock_gate u_irq_gate (
+    .clk(clk),
+    .enable(irq_set != 7'd0 | irq_clear != 7'd0),
+    .scan_en(scan_en),
+    .gated_clk(irq_clk)
+  );
+
+  always_ff @(posedge irq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= 7'd0;
+    end else begin
+      irq_status <= irq_status & ~irq_clear | irq_set;
     end
   end
 
