@@ -25,6 +25,10 @@ proc chain_buffers { net box } {
   foreach load [signal_loads $net] {
     set inst [$load getInst]
     set master [[$inst getMaster] getName]
+    if { [string match sg13g2_inv_* $master] } {
+      lappend found {*}[chain_buffers [[$inst findITerm Y] getNet] $box]
+      continue
+    }
     if { ![string match sg13g2_buf_* $master] } {
       continue
     }
