@@ -168,10 +168,10 @@ route: $(BUILD)/routed.def
 # Repair timing on the extracted wires of the routed database, as an ECO that routes only what it
 # changed. It runs as a flow variant of its own, so that the finishing steps read its result.
 ECO_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/$(TOP)/eco
-ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/scan_input_window.tcl flow/link_capture_clock.tcl flow/export.tcl $(CONSTRAINTS)
+ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/eco_timing.tcl flow/extract.tcl flow/scan_input_window.tcl \
+	flow/link_capture_clock.tcl flow/metal_fill.tcl flow/fill.json flow/export.tcl $(CONSTRAINTS)
 
-# Hold margins on extracted wires: a little for sign-off's own extraction. The shift mode's is smaller,
-# because a larger one padded the scan inputs past their functional bound.
+# Hold margins on the ECO's extraction, which reads as sign-off's does: a little for each mode.
 ECO_HOLD_MARGIN_FUNC := 0.05
 ECO_HOLD_MARGIN_SHIFT := 0.02
 

@@ -139,14 +139,8 @@ if {[info exists ::synthesis]} {
     set_false_path -hold -from $settings -to [get_clocks utmi_clk]
 
     # scan data, once the flow has put in the scan flops
-    if {[llength [get_pins -quiet -hierarchical */SCD]]} {
-        set scan_inputs [get_ports {link_rx_data[0] link_rx_data[1] link_rx_data[2] link_rx_data[3] link_rx_data[4] link_rx_data[5] link_rx_data[6]}]
-        # Bound the link pins on their way to the first flop of each core and UTMI chain by one core
-        # period: with scan_en at 0 these scan data paths carry nothing, and the shift mode times them.
-        set_max_delay -ignore_clock_latency 8.695 -from $scan_inputs -to [get_clocks {core_clk utmi_clk}]
-        # Leave out their hold, for the same reason.
-        set_false_path -hold -from $scan_inputs -to [get_clocks {core_clk utmi_clk}]
-    }
+    # The flow gates each scan input with scan_en beside its pad, so the case analysis on scan_en
+    # removes the link pins' paths into the chains, and they need no exception here.
 
     # other crossings
     # Bound every other bit that crosses into a two-stage synchronizer by one core period: status and

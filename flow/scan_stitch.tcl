@@ -169,6 +169,7 @@ proc first_stage { inst clock flop_clock } {
 
 # split each clock's flops into its chains and order them, falling-edge flops first
 set chains {}
+set chain_numbers {}
 dict for {clock flops} $domain_flops {
   set numbers [lsearch -all -exact $chain_clocks $clock]
   set groups [split_flops $flops [llength $numbers]]
@@ -178,12 +179,60 @@ dict for {clock flops} $domain_flops {
     set rising [lsearch -all -inline -exact -index 3 $group 0]
     lappend chains $clock [concat [serpentine $falling $band_height $pad_x $pad_y] \
       [serpentine $rising $band_height $pad_x $pad_y]]
+    lappend chain_numbers $k
   }
 }
 foreach clock [lsort -unique $chain_clocks] {
   if { ![dict exists $domain_flops $clock] } {
     utl::error FLW 7204 "No scan flop is clocked by $clock."
   }
+}
+
+# Begin each core chain at the flop nearest its scan input pad, taken from any core chain with the same
+# edge. The pad then drives a short wire, and the long run to the rest of the chain lies between two
+# flops, where the shift clock leaves room for hold repair.
+set heads {}
+for { set k 0 } { $k < [llength $chain_clocks] } { incr k } {
+  if { [lindex $chain_clocks $k] != "core_clk" } {
+    continue
+  }
+  set chain_index [expr {2 * [lsearch -exact $chain_numbers $k] + 1}]
+  set edge [lindex $chains $chain_index 0 3]
+  lassign [center [[pad_core_pin $block "link_rx_data\[$k\]" p2c] getInst]] pad_x pad_y
+  set best {}
+  foreach {clock chain} $chains {
+    if { $clock != "core_clk" } {
+      continue
+    }
+    foreach flop $chain {
+      lassign $flop inst x y falling
+      if { $falling != $edge || [lsearch -exact $heads $inst] >= 0 || [first_stage $inst $clock $flop_clock] } {
+        continue
+      }
+      set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+      if { $best == {} || $distance < [lindex $best 1] } {
+        set best [list $flop $distance]
+      }
+    }
+  }
+  if { $best == {} } {
+    utl::error FLW 7207 "No core flop is free to begin chain $k."
+  }
+  lassign $best flop distance
+  set inst [lindex $flop 0]
+  lappend heads $inst
+  for { set index 1 } { $index < [llength $chains] } { incr index 2 } {
+    set chain [lindex $chains $index]
+    set position [lsearch -exact -index 0 $chain $inst]
+    if { $position >= 0 } {
+      set chain [lreplace $chain $position $position]
+    }
+    if { $index == $chain_index } {
+      set chain [linsert $chain 0 $flop]
+    }
+    lset chains $index $chain
+  }
+  puts [format "scan: chain %d begins at %s, %.0f um from its pad" $k [$inst getName] [expr {double($distance) / $dbu}]]
 }
 
 # Move a synchronizer's first stage away from the end of a chain, keeping the edge order.
@@ -206,8 +255,8 @@ foreach {clock chain} $chains {
 
 # stitch each chain from its input pad to the scan mux in front of its output pad
 set mux_master [$db findMaster sg13g2_mux2_1]
+set gate_master [$db findMaster sg13g2_and2_1]
 set long_delay_master [$db findMaster sg13g2_dlygate4sd3_1]
-set short_delay_master [$db findMaster sg13g2_dlygate4sd1_1]
 set core [$block getCoreArea]
 set report {}
 set used [dict create]
@@ -217,27 +266,30 @@ for { set k 0 } { $k < [llength $chain_clocks] } { incr k } {
   set index [dict get $used $clock]
   set chain [lindex [dict get $ordered_chains $clock] [expr {$index - 1}]]
 
-  set scan_in [[pad_core_pin $block "link_rx_data\[$k\]" p2c] getNet]
-  set previous $scan_in
+  # Gate the scan input with scan_en beside its pad. In the functional mode the gate's output is then
+  # constant, so link traffic drives no scan wire and case analysis removes the path to the chain.
+  set pad_pin [pad_core_pin $block "link_rx_data\[$k\]" p2c]
+  set gate [odb::dbInst_create $block $gate_master "scan_in_gate_$k"]
+  set previous [odb::dbNet_create $block "scan_in_gated_$k"]
+  [$gate findITerm A] connect [$pad_pin getNet]
+  [$gate findITerm B] connect $scan_en
+  [$gate findITerm X] connect $previous
+  lassign [center [$pad_pin getInst]] pad_x pad_y
+  set x [expr {min(max($pad_x, [$core xMin]), [$core xMax] - [$gate_master getWidth])}]
+  set y [expr {min(max($pad_y, [$core yMin]), [$core yMax] - [$gate_master getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $gate setDoNotTouch 1
 
-  # Delay the scan input of each core chain by five delay cells near its first flop. In shift the
+  # Delay the scan input of each core chain by five long delay cells at its first flop. In shift the
   # tester may change a scan input right at the clock edge, while the first flop sees that edge only
-  # after the clock tree (2.7 ns at the slow corner), so its hold needs about 3 ns of delay with the
-  # pad. The functional bound on these pins, which counts the link's 4 ns input delay, leaves room for
-  # about 3.4 ns, and a fixed line keeps repair from overshooting that narrow window. Its last cell is
-  # the short one, which keeps the fast corner's hold and gives the slow corner's setup 0.36 ns. A
-  # first flop within 600 um of its pad has too little wire for the fast corner's hold and gets a
-  # second short cell. The UTMI and link chains begin with falling-edge flops, which take their data
-  # half a period later.
+  # after the core clock tree, so its hold needs about as much delay as the tree's latency. The line
+  # gives that at every corner, and the shift pass of the ECO repairs what is left. The UTMI and link
+  # chains begin with falling-edge flops, which take their data half a period later.
   if { $clock == "core_clk" } {
     lassign [center [lindex $chain 0 0]] first_x first_y
-    lassign [center [[pad_core_pin $block "link_rx_data\[$k\]" p2c] getInst]] pad_x pad_y
-    set masters [concat [lrepeat 4 $long_delay_master] $short_delay_master]
-    if { abs($first_x - $pad_x) + abs($first_y - $pad_y) < 600 * $dbu } {
-      lappend masters $short_delay_master
-    }
     set stage 0
-    foreach delay_master $masters {
+    foreach delay_master [lrepeat 5 $long_delay_master] {
       set delay [odb::dbInst_create $block $delay_master "scan_in_delay_${k}_$stage"]
       set delayed [odb::dbNet_create $block "scan_in_${k}_$stage"]
       [$delay findITerm A] connect $previous

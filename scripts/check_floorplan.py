@@ -302,7 +302,7 @@ def main():
         found, todo = [], [net]
         while todo:
             for comp, pin in loads.get(todo.pop(), []):
-                if comp in components and components[comp]["master"].startswith(buffers) and pin == "A":
+                if comp in components and components[comp]["master"].startswith(buffers + ("sg13g2_and2",)) and pin == "A":
                     todo.append(net_of.get((comp, "X")))
                 else:
                     found.append((comp, pin))
