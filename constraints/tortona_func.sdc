@@ -45,9 +45,37 @@ if {![info exists ::env(TEST_PORTS_FREE)]} {
 }
 
 # board
-# Load every output with the board's 5 pF, and drive every input from a 16 mA pad as the far die does.
 set_load 5.0 [all_outputs]
-set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
+
+# Give the data and control pins that the PHY and the board drive the edge of a 16 mA driver into the
+# 5 pF board load, which the UTMI bus shares with the die's own outputs. Each figure is the pad transition
+# of the kit's sg13g2_IOPadOut16mA at 5 pF in the pad Liberty of that corner, rise then fall, in ns.
+set board_edges {
+    slow_1p08V_125C {2.084 2.024}
+    typ_1p20V_25C {1.368 1.305}
+    fast_1p32V_m40C {0.978 0.939}
+}
+
+# take the slow edge for setup and the fast one for hold where no single corner is timed
+set setup_corner slow_1p08V_125C
+set hold_corner fast_1p32V_m40C
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set setup_corner $::env(SIGNOFF_CORNER)
+    set hold_corner $::env(SIGNOFF_CORNER)
+}
+
+set board_inputs [get_ports {utmi_data[*] utmi_validh utmi_txready utmi_rxvalid utmi_rxactive utmi_rxerror utmi_linestate[*] utmi_hostdisconnect rst_n role_strap spi_sclk spi_cs_n spi_mosi test_mode scan_en}]
+lassign [dict get $board_edges $setup_corner] rise fall
+set_input_transition -max -rise $rise $board_inputs
+set_input_transition -max -fall $fall $board_inputs
+lassign [dict get $board_edges $hold_corner] rise fall
+set_input_transition -min -rise $rise $board_inputs
+set_input_transition -min -fall $fall $board_inputs
+
+# Drive the clock pins and the serializer's pins from a 16 mA pad at the pin itself, because they run
+# on short point-to-point traces, and the falling-edge stages and the link's input window are closed
+# for that sharper edge.
+set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [get_ports {core_clk utmi_clk link_rx_clk link_rx_data[*] link_rx_ctl link_lock}]
 
 # UTMI bus, system-synchronous to utmi_clk at its pin
 set utmi_inputs [get_ports {utmi_data[*] utmi_validh utmi_txready utmi_rxvalid utmi_rxactive utmi_rxerror}]
@@ -90,12 +118,19 @@ if {[info exists ::synthesis]} {
     # Leave out its removal, because the synchronizers take its release at any time.
     set_false_path -hold -from [get_ports rst_n]
 
-    # Bound the release of every reset synchronizer by one core period; its input is a constant 1,
-    # and its two stages take a reset that ends at any time, from any domain.
-    set reset_releases [get_pins -hierarchical {*_reset_sync.stage1*/RESET_B *_reset_sync.sync_out*/RESET_B}]
-    set_max_delay -ignore_clock_latency 8.695 -to $reset_releases
-    # Leave out their removal, because the release is synchronized by the two stages.
-    set_false_path -hold -to $reset_releases
+    # reset synchronizers, by the clocks that reach them from other domains
+    foreach {sources synchronizers} {
+        {utmi_clk link_rx_clk} {u_utmi_rx_fifo.u_rd_reset_sync u_utmi_tx_fifo.u_wr_reset_sync u_link_rx_fifo.u_rd_reset_sync u_link_tx_fifo.u_wr_reset_sync}
+        core_clk {u_utmi_reset_sync u_utmi_crossing_reset_sync u_utmi_rx_fifo.u_wr_reset_sync u_utmi_tx_fifo.u_rd_reset_sync u_link_reset_sync u_link_rx_fifo.u_wr_reset_sync u_link_tx_fifo.u_rd_reset_sync}
+    } {
+        set reset_releases [get_pins -hierarchical [lmap name $synchronizers {set pattern *$name.*/RESET_B}]]
+        # Bound each release from another clock's reset flop or register bit by one core period: the
+        # input is a constant 1, and the two stages take a reset that ends at any time. A reset from
+        # the synchronizer's own clock keeps its recovery and removal checks.
+        set_max_delay -ignore_clock_latency 8.695 -from [get_clocks $sources] -to $reset_releases
+        # Leave out the removal of those releases, because the two stages synchronize them.
+        set_false_path -hold -from [get_clocks $sources] -to $reset_releases
+    }
 
     # asynchronous inputs
     # Bound the strap, SPI, link_lock, line state and disconnect pins by one core period, since each

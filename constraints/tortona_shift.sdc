@@ -31,9 +31,37 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
 
 # board
-# Load every output with the board's 5 pF, and drive every input from a 16 mA pad as the far die does.
 set_load 5.0 [all_outputs]
-set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
+
+# Give the data and control pins that the PHY and the board drive the edge of a 16 mA driver into the
+# 5 pF board load, which the UTMI bus shares with the die's own outputs. Each figure is the pad transition
+# of the kit's sg13g2_IOPadOut16mA at 5 pF in the pad Liberty of that corner, rise then fall, in ns.
+set board_edges {
+    slow_1p08V_125C {2.084 2.024}
+    typ_1p20V_25C {1.368 1.305}
+    fast_1p32V_m40C {0.978 0.939}
+}
+
+# take the slow edge for setup and the fast one for hold where no single corner is timed
+set setup_corner slow_1p08V_125C
+set hold_corner fast_1p32V_m40C
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set setup_corner $::env(SIGNOFF_CORNER)
+    set hold_corner $::env(SIGNOFF_CORNER)
+}
+
+set board_inputs [get_ports {utmi_data[*] utmi_validh utmi_txready utmi_rxvalid utmi_rxactive utmi_rxerror utmi_linestate[*] utmi_hostdisconnect rst_n role_strap spi_sclk spi_cs_n spi_mosi test_mode scan_en}]
+lassign [dict get $board_edges $setup_corner] rise fall
+set_input_transition -max -rise $rise $board_inputs
+set_input_transition -max -fall $fall $board_inputs
+lassign [dict get $board_edges $hold_corner] rise fall
+set_input_transition -min -rise $rise $board_inputs
+set_input_transition -min -fall $fall $board_inputs
+
+# Drive the clock pins and the serializer's pins from a 16 mA pad at the pin itself, because they run
+# on short point-to-point traces, and the falling-edge stages and the link's input window are closed
+# for that sharper edge.
+set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [get_ports {core_clk utmi_clk link_rx_clk link_rx_data[*] link_rx_ctl link_lock}]
 
 # scan chains on the link pins: chains 0 to 5 on the core clock, 6 on the UTMI clock, 7 on the link clock
 set core_scan_in [get_ports {link_rx_data[0] link_rx_data[1] link_rx_data[2] link_rx_data[3] link_rx_data[4] link_rx_data[5]}]

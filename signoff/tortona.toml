@@ -46,7 +46,8 @@ sdc = ["constraints/tortona_func.sdc"]
 name = "shift"
 sdc = ["constraints/tortona_shift.sdc"]
 
-# board: every output drives 5 pF, every input is driven by a 16 mA pad of the far die or the PHY
+# board: every output drives 5 pF; the constraints give the edges of the outside drivers, and the 16 mA pad
+# below stands for the drivers of the clock and serializer pins
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_IOPadOut16mA"
