@@ -226,29 +226,95 @@ $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds
 
 finish: $(BUILD)/final.gds
 
-# Hand-off views: GDS, abstract, netlist, parasitics, constraints and a timing model for each corner,
-# each corner in a session of its own so that no view takes another corner's delays.
-HANDOFF := $(BUILD)/handoff
+# Hand-off views: the GDS that DRC and LVS read, the abstract, the netlist, parasitics and a timing model
+# at each corner, and the constraints of both modes. Each corner's model is written in a session of its
+# own, since with several corners loaded the fast model takes slow delays.
+HANDOFF_DIR ?= $(BUILD)/handoff
 KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-corner_liberty = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$(2).lib \
-	$(foreach size,512x64 512x32 64x64,$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(3).lib)
-HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_3p0V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p2V_3p3V_25C:typ_1p20V_25C \
-	fast_1p32V_m40C:fast_1p32V_3p6V_m40C:fast_1p32V_m55C
 
+# Take the cell timing from the platform's Liberty, which the layout and sign-off read. The kit's newer
+# revision moved a hold slack of run 18 by 0.16 ns.
+corner_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_$(2).lib \
+	$(foreach size,512x64 512x32 64x64,$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(3).lib)
+corner_field = $(word $(2),$(subst :, ,$(1)))
+
+# Each corner names its cell, pad and SRAM corners and its capacitance factor. The kit's extraction rules
+# are nominal only, and sign-off takes the slow and fast corners' wires at 1.12 and 0.88 times their
+# capacitance, so the corners' parasitics are the nominal extraction scaled by the same factors.
+HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_3p0V_125C:slow_1p08V_125C:1.12 typ_1p20V_25C:typ_1p2V_3p3V_25C:typ_1p20V_25C:1 \
+	fast_1p32V_m40C:fast_1p32V_3p6V_m40C:fast_1p32V_m55C:0.88
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Extract the parasitics in OpenROAD with the kit's rules, as sign-off does. On the layout of run 18 the
+# router's own extraction gave 15% more wire capacitance and 0.1 ns less setup slack than sign-off's.
+# Each model is written under the input edges of its own corner, which the constraints take from
+# SIGNOFF_CORNER.
 handoff: $(BUILD)/final.gds
-	mkdir -p $(HANDOFF)
-	grep -v set_driving_cell constraints/$(TOP)_func.sdc > $(HANDOFF)/func_without_drivers.sdc
-	views=1; for corner in $(HANDOFF_CORNERS); do \
-	  IFS=: read name pads srams <<< "$$corner"; \
-	  LIBERTY="$$(echo $(call corner_liberty,$$name,$$pads,$$srams))" ODB=$(BUILD)/final.odb CORNER=$$name VIEWS=$$views \
-	    SDC=$(HANDOFF)/func_without_drivers.sdc RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT=$(HANDOFF) \
-	    $(PNR) flow/handoff.tcl > $(HANDOFF)/$$name.log 2>&1 || { tail -20 $(HANDOFF)/$$name.log; exit 1; }; \
-	  views=0; \
+	@echo "handoff: views of $(BUILD)/final.odb in $(HANDOFF_DIR)"
+	mkdir -p $(HANDOFF_DIR)
+	ODB=$(BUILD)/final.odb OUT=$(HANDOFF_DIR) $(PNR) flow/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/views.log; exit 1; }
+	LEF_FILES="$(LEF_FILES)" DEF=$(BUILD)/final.def RCX_RULES=$(RCX_RULES) SPEF=$(HANDOFF_DIR)/nominal.spef \
+	  openroad -no_splash -no_init -threads $(TOOL_THREADS) -exit flow/handoff_extract.tcl > $(HANDOFF_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/extract.log; exit 1; }
+	grep -v set_driving_cell constraints/$(TOP)_func.sdc > $(HANDOFF_DIR)/func_without_drivers.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  IFS=: read name pads srams scale <<< "$$corner"; \
+	  $(PYTHON) scripts/handoff_spef.py --nominal $(HANDOFF_DIR)/nominal.spef --scale $$scale \
+	    --out $(HANDOFF_DIR)/$(TOP)_$$name.spef || exit 1; \
+	  LIBERTY="$$(echo $(call corner_liberty,$$name,$$pads,$$srams))" ODB=$(BUILD)/final.odb CORNER=$$name \
+	    SIGNOFF_CORNER=$$name SIGNOFF_MODE=func SDC=$(HANDOFF_DIR)/func_without_drivers.sdc \
+	    SPEF=$(HANDOFF_DIR)/$(TOP)_$$name.spef MODEL=$(HANDOFF_DIR)/$(TOP)_$$name.lib \
+	    $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$name.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$name.log; exit 1; }; \
 	done
-	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
-	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF)/
-	rm $(HANDOFF)/func_without_drivers.sdc
-	ls -l $(HANDOFF)
+	rm $(HANDOFF_DIR)/nominal.spef $(HANDOFF_DIR)/func_without_drivers.sdc
+	cp $(BUILD)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF_DIR)/
+	sha256sum $(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.gds $(foreach mode,$(MODES),constraints/$(TOP)_$(mode).sdc) \
+	  > $(HANDOFF_DIR)/sources.sha256
+	ls -l $(HANDOFF_DIR)
+
+# Read each view back with the tool that takes it and compare its figures with the layout's and with
+# those of sign-off's report on the same layout.
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py --def $(BUILD)/final.def --gds $(BUILD)/final.gds \
+	--report $(SIGNOFF_REPORT) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --threads $(TOOL_THREADS) \
+	$(foreach corner,$(HANDOFF_CORNERS),--corner $(call corner_field,$(corner),1) \
+	  $(call corner_liberty,$(call corner_field,$(corner),1),$(call corner_field,$(corner),2),$(call corner_field,$(corner),3)))
+HANDOFF_BAD := $(HANDOFF_DIR)/bad
+
+.PHONY: handoff-check handoff-check-bad pinout pinout-check pinout-bad
+
+handoff-check:
+	$(HANDOFF_CHECK) --handoff $(HANDOFF_DIR) --work $(HANDOFF_DIR)/readback
+
+# The check must fail on a copy of the views with the typical parasitics cut in half and the slow
+# model standing in for the fast one.
+handoff-check-bad:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD) $(CHECK_WORK)
+	@for view in $(HANDOFF_DIR)/$(TOP)*.* $(HANDOFF_DIR)/sources.sha256; do ln -s $$(realpath $$view) $(HANDOFF_BAD)/; done
+	@rm $(HANDOFF_BAD)/$(TOP)_typ_1p20V_25C.spef $(HANDOFF_BAD)/$(TOP)_fast_1p32V_m40C.lib
+	@head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/$(TOP)_typ_1p20V_25C.spef) / 2 )) $(HANDOFF_DIR)/$(TOP)_typ_1p20V_25C.spef \
+	  > $(HANDOFF_BAD)/$(TOP)_typ_1p20V_25C.spef
+	@cp $(HANDOFF_DIR)/$(TOP)_slow_1p08V_125C.lib $(HANDOFF_BAD)/$(TOP)_fast_1p32V_m40C.lib
+	@$(call expect_failure,$(HANDOFF_CHECK) --handoff $(HANDOFF_BAD) --work $(HANDOFF_BAD)/readback,handoff_bad,\
+	  'FAIL spef typ_1p20V_25C nets' 'FAIL liberty fast_1p32V_m40C cell' 'FAIL liberty fast_1p32V_m40C port slacks')
+
+# Pinout tables of the integration notes, from the final layout
+PINOUT = $(PYTHON) scripts/pinout.py --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+	--rst doc/integration.rst
+
+pinout: $(BUILD)/final.def
+	$(PINOUT) --def $(BUILD)/final.def --chains $(BUILD)/scan_chains.json
+
+pinout-check: $(BUILD)/final.def
+	$(PINOUT) --def $(BUILD)/final.def --chains $(BUILD)/scan_chains.json --check
+
+# The check must fail on the case's pad ring, in which two link receive pads trade places.
+pinout-bad:
+	@mkdir -p $(CHECK_WORK)
+	@$(call expect_failure,$(PINOUT) --def tests/cases/pinout_swapped_pads.def --chains tests/cases/pinout_chains.json \
+	  --check,pinout_bad,'FAIL east 13' 'FAIL east 14')
 
 # equivalence of the placed netlist with the RTL
 equiv: $(EQUIV_NETLIST)

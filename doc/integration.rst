@@ -4,9 +4,10 @@ Tortona-UTP integration notes
 
 A Tortona-UTP link extender uses two identical dies, one at each end of the cable. Each die needs a
 UTMI+ PHY, a serializer for the link, a 115 MHz oscillator, a reset and a role strap. The die at the
-head unit also needs a microcontroller on SPI. This document states what the board and the software
-around the die must provide. The design is described in the Tortona-UTP specification, and the ports,
-registers and formats in the Tortona-UTP interface.
+head unit also needs a microcontroller on SPI. This document states what the board, the neighbouring
+chips, the software and the tester must provide, and what the hand-off views hold. The design is
+described in the Tortona-UTP specification, and the ports, registers and formats in the Tortona-UTP
+interface.
 
 What you provide
 ================
@@ -18,24 +19,19 @@ What you provide
    * - Item
      - Requirement
    * - core supply
-     - VDD 1.2 V on the five VDD and five VSS pads
+     - VDD 1.2 V on the five VDD and five VSS pads, as in `Supplies and power-up`_
    * - pad supply
-     - IOVDD on the four IOVDD and four IOVSS pads, at the level of the PHY, serializer and
-       microcontroller I/O
+     - IOVDD 3.3 V on the four IOVDD and four IOVSS pads; the PHY, the serializer and the
+       microcontroller must work with I/O at that level
    * - oscillator
      - 115 MHz on ``core_clk``, within 500 ppm, because the far die's SOF interval is counted from it
        and USB 2.0 allows 125 us plus or minus 62.5 ns
    * - PHY
-     - UTMI+ 16-bit bidirectional at 30 MHz, ``utmi_clk`` from the PHY, with the delays in `PHY`_
+     - UTMI+ 16-bit bidirectional at 30 MHz, ``utmi_clk`` from the PHY, as in `PHY`_
    * - serializer
-     - 8 data bits and a control bit each way on both edges of 50 MHz, the receive clock forwarded to
-       ``link_rx_clk``, ``link_lock`` low while it has no lock; it must accept ``link_tx_clk`` as the
-       clock of the transmit data, which keeps running through a link reset
-   * - reset
-     - ``rst_n`` low for at least 10 us after the supplies and ``core_clk`` are stable, and for at least
-       10 us whenever it is pulsed
-   * - role strap
-     - ``role_strap`` tied low at the head unit and high at the far end, static while powered
+     - 8 data bits and a control bit each way on both edges of 50 MHz, as in `Serializer`_
+   * - reset and strap
+     - ``rst_n`` and ``role_strap`` as in `Reset and strap`_
    * - microcontroller
      - at the head only, SPI mode 0 master as in `SPI`_, with an input for ``irq_n``
    * - test pins
@@ -43,86 +39,48 @@ What you provide
    * - hub
      - low- and full-speed devices must sit behind a high-speed hub at the far end
 
-The reset length covers a full link frame in flight (5.3 us) and the acknowledgement the other die may
-still owe (2 us), so that nothing sent before a die reset arrives after it. The link initialisation
-relies on this.
 
+Supplies and power-up
+=====================
 
-PHY
-===
-
-USB allows a responder 192 bit times from the end of the host's packet to the start of its answer at the
-connector. The die takes at most 112 of them, counted from the last token word at the UTMI pins to
-``utmi_txvalid`` at the pins (the specification, section Token path and turnaround, derives the figure).
-Therefore:
-
-* the PHY's receive-end delay and transmit-start delay together, with the cable, must not exceed 80 bit
-  times (167 ns),
-* for full line rate (13 bulk packets of 512 bytes per microframe, IN and OUT interleaved) they must not
-  exceed 50 bit times (104 ns).
-
-The PHY must also follow the UTMI+ bus rules in the interface, section UTMI bus: bytes in pairs, at least
-one clock of ``utmi_rxactive`` low between packets and two more before the next ``utmi_rxvalid``, and the
-bidirectional bus driven by the PHY only while ``utmi_txvalid`` is 0 at the pins. The PHY may stop
-``utmi_clk`` in suspend, since the die controls ``utmi_suspendm`` and ``utmi_reset`` from its core clock.
-
-
-Board timing
-============
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Interface
-     - Budget at the die's pins
-   * - every output
-     - 5 pF of load
-   * - UTMI inputs
-     - valid 14 ns after the rising edge of ``utmi_clk`` at its pin, held until the edge
-   * - UTMI outputs
-     - the chip leaves 15 ns of the 33.3 ns period to the board and the PHY's setup
-   * - link inputs
-     - valid 4.0 ns after each edge of ``link_rx_clk`` at its pin, held until the next edge
-   * - link outputs
-     - the chip leaves 4.0 ns of each 10 ns half period to the board and the serializer's setup, measured
-       against ``link_tx_clk`` at its pin
-   * - asynchronous inputs
-     - ``rst_n``, ``role_strap``, ``link_lock``, ``utmi_linestate``, ``utmi_hostdisconnect`` and SPI are
-       synchronized and need no relation to any clock
-   * - scan shift
-     - 10 ns input and output delay at 25 MHz on every port
-
-Route ``link_tx_clk`` and the eight transmit data lines and ``link_tx_ctl`` with matched lengths, and the
-same on the receive side. The die puts delay cells on its transmit data paths so that the data holds past
-the forwarded clock edge at its pins.
-
-
-SPI
-===
-
-SPI is mode 0, most significant bit first, at most 10 MHz. The die samples SCLK, CS and MOSI at 115 MHz
-through synchronizers, so the master must meet these times at the die's pins:
+The die has one core supply and one pad supply, with no switched domains. The ten core supply pads feed
+the core ring, and the eight pad supply pads feed the pad ring. The tables in `Supply pads`_ give every
+supply pad's place.
 
 .. list-table::
    :header-rows: 1
 
-   * - Parameter
-     - Minimum
-   * - ``spi_cs_n`` low before the first rising edge of ``spi_sclk``
-     - 50 ns
-   * - ``spi_cs_n`` high between transactions
-     - 50 ns
-   * - ``spi_sclk`` high, and low
-     - 40 ns each
-   * - ``spi_mosi`` stable after a rising edge of ``spi_sclk`` (it changes on falling edges)
-     - 40 ns
+   * - Supply
+     - Nominal
+     - Range timed at sign-off
+     - Pads
+   * - VDD, VSS
+     - 1.2 V
+     - 1.08 V to 1.32 V
+     - five each
+   * - IOVDD, IOVSS
+     - 3.3 V
+     - 3.0 V to 3.6 V
+     - four each
 
-``spi_sclk`` idles low. ``spi_miso`` changes within 4 core cycles (34.8 ns) plus the output pad delay
-after a falling edge of ``spi_sclk``, so sample it on the rising edge and keep ``spi_sclk`` low long
-enough for that delay and your own setup time. At 10 MHz with equal halves this leaves about 15 ns. The
-first data bit of a read is valid before the first rising edge of the data phase. ``irq_n`` is active
-low and level-sensitive.
+Timing is signed off from -40 C to 125 C. At full load, in the head role and at the typical corner, the
+die took 33.8 mW: 14.2 mW in the standard cells, 19.2 mW in the pads and 0.4 mW in the SRAMs
+(``make power-workloads`` on the layout of run 18). The SRAM share comes from the kit's Liberty tables and
+is an estimate.
+
+This release specifies no ramp order between VDD and IOVDD. Power each die up as follows:
+
+1. Hold ``rst_n`` low and set ``role_strap``.
+2. Bring up VDD and IOVDD, and start ``core_clk``.
+3. Keep ``rst_n`` low for at least 10 us after both supplies and ``core_clk`` are stable, then release it.
+
+While the core is in reset the die drives ``utmi_reset`` high, so the PHY is held in reset too, and it
+drives ``link_tx_data`` and ``link_tx_ctl`` low. The two dies can be powered in either order and at
+different times. Whenever a die comes out of reset, the next link initialisation restarts both dies:
+both flush their queued data and credits, IRQ_STATUS.link_restart is set at both, and the head detaches
+from the host for 63 chirp units, so that the host enumerates again. The link comes up once both dies are
+out of reset, both serializers assert ``link_lock`` and the initialisation round ends (STATUS.link_up).
+The head's microcontroller then configures both dies as in `Bringing the link up`_.
 
 
 Clocks
@@ -152,8 +110,188 @@ Clocks
      - 50 MHz
      - forwarded with the transmit data
 
-The three sources are asynchronous to each other. In scan shift the tester drives ``core_clk``,
-``utmi_clk`` and ``link_rx_clk`` at 25 MHz.
+The three sources are asynchronous to each other. ``link_tx_clk`` is ``link_rx_clk`` passed through the
+die to its own output pad, so it runs exactly while the serializer drives ``link_rx_clk``.
+
+
+Reset and strap
+===============
+
+``rst_n`` is active low. It resets every domain at once and asynchronously, and each domain leaves reset
+two of its own clock edges after ``rst_n`` rises, through its own synchronizer. The core therefore needs
+``core_clk``, the UTMI side ``utmi_clk`` and the link side ``link_rx_clk`` to come out of reset. Keep
+``rst_n`` low for at least 10 us each time, at power-up and whenever you pulse it. That length covers a
+full link frame in flight (5.3 us) and the acknowledgement that the other die may still owe (2 us), so
+that nothing sent before a die reset arrives after it. The link initialisation relies on this.
+
+``role_strap`` selects the role (0 head, 1 far end). It is synchronized and sampled in the first core
+cycles after the core reset ends. Tie it low at the head unit and high at the far end, and keep it
+static while the die is powered.
+
+The die ignores SPI while the core is in reset. The first access after reset is taken normally.
+
+
+PHY
+===
+
+USB allows a responder 192 bit times from the end of the host's packet to the start of its answer at the
+connector. The die takes at most 112 of them, counted from the last token word at the UTMI pins to
+``utmi_txvalid`` at the pins (the specification, section Token path and turnaround, derives the figure).
+Therefore:
+
+* the PHY's receive-end delay and transmit-start delay together, with the cable, must not exceed 80 bit
+  times (167 ns),
+* for full line rate (13 bulk packets of 512 bytes per microframe, IN and OUT interleaved) they must not
+  exceed 50 bit times (104 ns).
+
+The UTMI bus is system-synchronous to ``utmi_clk`` at the die's pin. `Board timing`_ gives the PHY's
+input and output budgets, and `Input edges`_ the edges that the PHY must drive.
+
+The die's own outputs drive 5 pF each. Their 10% to 90% transitions at that load, from the timing of the
+hand-off netlist with its parasitics (``make handoff-check`` on the layout of run 18), are at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - slow
+     - typical
+     - fast
+   * - UTMI, 16 mA (slowest on the bidirectional ``utmi_data``)
+     - 2.18 ns
+     - 1.43 ns
+     - 1.02 ns
+   * - link, 16 mA
+     - 1.56 ns
+     - 1.03 ns
+     - 0.73 ns
+   * - ``spi_miso`` and ``irq_n``, 4 mA
+     - 5.42 ns
+     - 3.51 ns
+     - 2.46 ns
+
+The PHY must also follow the UTMI+ bus rules in the interface, section UTMI bus: bytes in pairs, at least
+one clock of ``utmi_rxactive`` low between packets and two more before the next ``utmi_rxvalid``, and the
+bidirectional bus driven by the PHY only while ``utmi_txvalid`` is 0 at the pins. The PHY may stop
+``utmi_clk`` in suspend, since the die controls ``utmi_suspendm`` and ``utmi_reset`` from its core clock.
+Both are asynchronous to ``utmi_clk`` and come from core flops.
+
+
+Serializer
+==========
+
+Each direction carries ``data[7:0]`` and a control bit on both edges of a 50 MHz clock. The serializer
+forwards its receive clock on ``link_rx_clk``, and the die forwards it back on ``link_tx_clk`` with the
+transmit data. The serializer must take ``link_tx_clk`` as the clock of ``link_tx_data`` and
+``link_tx_ctl``. `Board timing`_ gives the budgets of both directions against these clocks at the die's
+pins.
+
+``link_lock`` tells the die that the serializer's link is up. Drive it low whenever the serializer has no
+lock or ``link_rx_clk`` is not stable, and raise it only with ``link_rx_clk`` running, because the link
+side leaves reset on two of its edges.
+
+* While ``link_lock`` is low the link side of the die is in reset: it drives ``link_tx_data`` and
+  ``link_tx_ctl`` low, ignores received words and drops a frame that was cut. STATUS.link_up falls at once.
+* When ``link_lock`` returns, the two framers run an initialisation round. If neither die has been reset
+  or run memory BIST since the last round, the link resumes where it stopped: frames in flight are sent
+  again, none is lost or delivered twice, and software sees only STATUS.link_up. Otherwise both dies
+  restart as after a power-up.
+
+CONTROL.link_reset holds the link side in reset in the same way. Memory BIST holds it too, and both dies
+restart after it.
+
+
+Board timing
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Interface
+     - Budget at the die's pins
+   * - every output
+     - 5 pF of load
+   * - UTMI inputs
+     - valid 14 ns after the rising edge of ``utmi_clk`` at its pin, held until the edge
+   * - UTMI outputs
+     - the chip leaves 15 ns of the 33.3 ns period to the board and the PHY's setup, and changes an
+       output no earlier than the rising edge
+   * - link inputs
+     - valid 4.0 ns after each edge of ``link_rx_clk`` at its pin, held until the next edge
+   * - link outputs
+     - the chip leaves 4.0 ns of each 10 ns half period to the board and the serializer's setup, and
+       changes an output no earlier than the edge, both measured against ``link_tx_clk`` at its pin
+   * - asynchronous inputs
+     - ``rst_n``, ``role_strap``, ``link_lock``, ``utmi_linestate``, ``utmi_hostdisconnect`` and SPI are
+       synchronized and need no relation to any clock
+   * - scan shift
+     - as in `Scan shift`_
+
+Route ``link_tx_clk`` and the eight transmit data lines and ``link_tx_ctl`` with matched lengths, and the
+same on the receive side. The die puts delay cells on its transmit data paths so that the data holds past
+the forwarded clock edge at its pins.
+
+Input edges
+-----------
+
+The die is timed with the edge that each outside driver gives at the input pin, from 10% to 90% of the
+swing. On the data and control pins of the PHY, and on the reset, strap, SPI and test pins, this is the
+edge of a 16 mA driver into the 5 pF board load. The clock pins (``core_clk``, ``utmi_clk`` and
+``link_rx_clk``) and the serializer's pins (``link_rx_data``, ``link_rx_ctl`` and ``link_lock``) are
+timed with the sharper edge of a 16 mA driver on a short point-to-point trace, so route them that way. A
+slower edge than the slow corner's costs setup margin and a faster one than the fast corner's costs hold
+margin, so your drivers' edges must lie between the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner of the pads
+     - PHY and board, rise
+     - PHY and board, fall
+     - Clocks and serializer, rise
+     - Clocks and serializer, fall
+   * - slow (1.08 V, 3.0 V, 125 C)
+     - 2.08 ns
+     - 2.02 ns
+     - 0.52 ns
+     - 0.71 ns
+   * - typical (1.2 V, 3.3 V, 25 C)
+     - 1.37 ns
+     - 1.31 ns
+     - 0.35 ns
+     - 0.49 ns
+   * - fast (1.32 V, 3.6 V, -40 C)
+     - 0.98 ns
+     - 0.94 ns
+     - 0.26 ns
+     - 0.37 ns
+
+SPI
+===
+
+SPI is mode 0, most significant bit first, at most 10 MHz. The die samples SCLK, CS and MOSI at 115 MHz
+through synchronizers, so the master must meet these times at the die's pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Minimum
+   * - ``spi_cs_n`` low before the first rising edge of ``spi_sclk``
+     - 50 ns
+   * - ``spi_cs_n`` high between transactions
+     - 50 ns
+   * - ``spi_sclk`` high, and low
+     - 40 ns each
+   * - ``spi_mosi`` stable after a rising edge of ``spi_sclk`` (it changes on falling edges)
+     - 40 ns
+
+``spi_sclk`` idles low. ``spi_miso`` changes within 4 core cycles (34.8 ns) plus the output pad delay
+after a falling edge of ``spi_sclk``, so sample it on the rising edge and keep ``spi_sclk`` low long
+enough for that delay and your own setup time. At 10 MHz with equal halves this leaves about 15 ns. The
+first data bit of a read is valid before the first rising edge of the data phase. ``irq_n`` is active
+low and level-sensitive.
 
 
 Bringing the link up
@@ -170,442 +308,321 @@ The microcontroller at the head configures both dies. A typical sequence after r
 5. On IRQ_STATUS.link_restart, configure both dies again, because a restart follows a reset of either
    die or memory BIST.
 
-To run memory BIST, write CONTROL with usb_attach 0, link_reset 1, bist_start 1 and the SRAM number in
-bist_select in one write, wait for IRQ_STATUS.bist_done, and read BIST_RESULT. Run it once for each of
-the ten SRAMs. At the far die the same write goes through a far write.
+
+Test
+====
+
+Scan shift
+----------
+
+The die has eight scan chains, each inside one clock domain. Chain ``k`` enters on ``link_rx_data[k]``
+and leaves on ``link_tx_data[k]``. `Scan chains`_ gives each chain's clock and length as the layout
+stitched them. To shift:
+
+1. Hold ``rst_n`` high, and set ``test_mode`` and ``scan_en`` to 1. Every domain reset then comes
+   straight from ``rst_n``, and every clock gate is open.
+2. Drive ``core_clk``, ``utmi_clk`` and ``link_rx_clk`` at up to 25 MHz. Shift timing is signed off with
+   all three at 40 ns and their rising edges aligned.
+3. Apply each chain's next bit on its ``link_rx_data`` pin within 10 ns after the rising edge of the
+   chain's clock at its pin, and hold it until that edge. Each clock cycle shifts every chain on that
+   clock by one flop.
+4. Read each chain's bit on its ``link_tx_data`` pin, which leaves 10 ns of the 40 ns period to the tester.
+
+A load or unload takes as many clocks as the longest chain. Change ``test_mode`` and ``scan_en`` only
+between modes, never while shifting. The scan shift simulation on the final netlist passed through all
+eight chains in both strap settings (``make check-scan`` on the layout of run 18, 8,709 flops). Only shift
+is specified and timed in this release, not capture.
+
+Memory test
+-----------
+
+Memory BIST runs March C- at speed on one SRAM at a time, in mode ``func``. It runs only while the die is
+offline, and it destroys the contents of the packet buffer, the endpoint table and the replay SRAM. At the
+head you start it over SPI:
+
+1. Write CONTROL with usb_attach 0, link_reset 1, bist_start 1 and the SRAM's number in bist_select, in
+   one write. The numbers are 0 to 7 for the packet buffer banks, 8 for the state SRAM and 9 for the
+   replay SRAM. A start at any other time is refused and changes no status bit.
+2. Wait for IRQ_STATUS.bist_done (or STATUS.bist_done).
+3. Read BIST_RESULT: bit 0 is a pass, bit 1 a failure, and bits 15:8 hold the low 8 bits of the first
+   failing address.
+4. Repeat for the other nine SRAMs.
+
+At the far die the same write goes through a far write, and BIST_RESULT through a far read. On the final
+netlist at 115 MHz each 512-word SRAM took 110.5 us and the state SRAM 33.8 us (``make check-bist`` on
+the layout of run 18), so the ten take about 1.03 ms. Afterwards the link restarts both dies, and you must
+configure both again.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the final database into ``HANDOFF_DIR`` (default
+``build/tortona/handoff``), and ``make handoff-check`` reads each one back with the tool that takes it and
+compares its figures with the layout's and with sign-off's report on the same layout (``SIGNOFF_REPORT``,
+by default ``build/signoff/tortona/report.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - ``tortona.gds``
+     - the final layout with its seal ring and its metal, Activ and GatPoly fill; the same file that DRC
+       and LVS read
+   * - ``tortona.lef``
+     - the abstract: a block of the die's size with its 70 pins on Metal5 at the bond pads, and every
+       layer in use blocked over the die
+   * - ``tortona.v``
+     - the flat netlist, without the cells that have no function (fill, decaps, bond pads, pad fillers
+       and corners)
+   * - ``tortona_<corner>.spef``
+     - parasitics at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+   * - ``tortona_<corner>.lib``
+     - a timing model of mode ``func`` at each corner
+   * - ``tortona_func.sdc``, ``tortona_shift.sdc``
+     - the constraints of both modes, as sign-off read them
+   * - ``sources.sha256``
+     - the checksums of the database, GDS and constraints that the views came from
+
+The parasitics are extracted with the kit's extraction rules, as sign-off extracts them. Those rules are
+nominal, so the typical view holds the extraction as it is, and the slow and fast views hold its
+capacitance times 1.12 and 0.88, the spread that sign-off applies. The 66 pad nets between a port, its pad
+cell and its bond pad carry no parasitics, in sign-off too.
+
+Each timing model is written in a session of its own, from the functional constraints at its corner
+less their driving cells. Its setup and hold checks at the inputs carry sign-off's 5% on-chip variation, and
+its delay arcs to the outputs do not. Time the model under the die's own functional constraints, as the
+read-back does: their derate then applies to the delay arcs and not to the checks. A model keeps no path
+exception that names internal pins or clocks, so it does not time the asynchronous pins and the scan
+inputs as the die does. For those pins this document's rules apply.
+
+The read-back compares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - View
+     - Read by, and compared
+     - Against
+   * - GDS
+     - KLayout: checksum, top cell, outline, seal ring, fill on every filled layer
+     - the layout's GDS and the checksum in sign-off's report
+   * - LEF
+     - OpenROAD: size, pin names and directions
+     - the DEF
+   * - Liberty
+     - OpenROAD, as a block of a board netlist: library name, pins, worst setup and hold slack at each
+       synchronous port and the output transitions, under the functional constraints
+     - the flat netlist with its parasitics, within 0.05 ns
+   * - netlist and SPEF
+     - the timer: instances, ports, net count, wire capacitance, nets without parasitics, and the worst
+       setup, hold, output, recovery and removal slack in both modes at each corner
+     - the DEF, and sign-off's report within 0.005 ns and 0.1% of capacitance
+   * - SDC
+     - the timer, in every timing run above, and its checksum
+     - the checksum in sign-off's report
+
+On the layout of run 18, read back with the constraints that its sign-off read, all 89 items passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Wire capacitance
+     - Worst setup slack, ``func``
+     - Worst hold slack, ``func``
+     - Model against flat netlist
+   * - ``slow_1p08V_125C``
+     - 607.771 pF
+     - -0.0612 ns
+     - 0.1615 ns
+     - +0.0146 ns
+   * - ``typ_1p20V_25C``
+     - 542.653 pF
+     - 1.6562 ns
+     - 0.1153 ns
+     - +0.0077 ns
+   * - ``fast_1p32V_m40C``
+     - 477.534 pF
+     - 2.6466 ns
+     - 0.0678 ns
+     - -0.0027 ns
+
+The capacitance and slack figures equal sign-off's to the last digit shown. The last column is the
+largest difference of a port slack between the model and the flat netlist, over 116 port slacks at each
+corner.
 
 
 Pinout
 ======
 
 Positions count along each side, west to east on the north and south sides and south to north on the
-east and west sides. The core ring is fed by the supply pads between the signal pads.
+east and west sides. Coordinates are in um. A pad centre is the centre of the pad cell, and a bond pad
+centre the centre of its 70 x 70 um bond pad, where the port's pin lies in the LEF and DEF.
 
-.. list-table::
-   :header-rows: 1
+.. Generated by scripts/pinout.py from the final layout. Run make pinout to rewrite it.
 
-   * - Side
-     - Position
-     - Signal
-     - Type
-     - Pad cell
-   * - North
-     - 1
-     - ``utmi_data[0]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 2
-     - ``utmi_data[1]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 3
-     - ``utmi_data[2]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 4
-     - ``utmi_data[3]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 5
-     - ``utmi_data[4]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 6
-     - ``utmi_data[5]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 7
-     - ``utmi_data[6]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 8
-     - ``utmi_data[7]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 9
-     - ``utmi_data[8]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 10
-     - ``utmi_data[9]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 11
-     - ``utmi_data[10]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 12
-     - ``utmi_data[11]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 13
-     - ``utmi_data[12]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 14
-     - ``utmi_data[13]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 15
-     - ``utmi_data[14]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 16
-     - ``utmi_data[15]``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 17
-     - ``utmi_validh``
-     - inout
-     - ``sg13g2_IOPadInOut16mA``
-   * - North
-     - 18
-     - VDD
-     - core supply
-     - ``sg13g2_IOPadVdd``
-   * - North
-     - 19
-     - VSS
-     - core supply
-     - ``sg13g2_IOPadVss``
-   * - North
-     - 20
-     - IOVDD
-     - pad supply
-     - ``sg13g2_IOPadIOVdd``
-   * - North
-     - 21
-     - IOVSS
-     - pad supply
-     - ``sg13g2_IOPadIOVss``
-   * - East
-     - 1
-     - ``link_lock``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - East
-     - 2
-     - ``link_tx_ctl``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - East
-     - 3
-     - ``link_tx_data[7]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - East
-     - 4
-     - ``link_tx_data[6]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - East
-     - 5
-     - ``link_tx_data[5]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - East
-     - 6
-     - ``link_tx_data[4]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - East
-     - 7
-     - ``link_tx_clk``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - East
-     - 8
-     - ``link_tx_data[3]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - East
-     - 9
-     - ``link_tx_data[2]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - East
-     - 10
-     - ``link_tx_data[1]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - East
-     - 11
-     - ``link_tx_data[0]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - East
-     - 12
-     - ``link_rx_data[0]``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - East
-     - 13
-     - ``link_rx_data[1]``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - East
-     - 14
-     - ``link_rx_data[2]``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - East
-     - 15
-     - ``link_rx_data[3]``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - East
-     - 16
-     - ``link_rx_clk``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - East
-     - 17
-     - ``link_rx_data[4]``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - East
-     - 18
-     - ``link_rx_data[5]``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - East
-     - 19
-     - ``link_rx_data[6]``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - East
-     - 20
-     - ``link_rx_data[7]``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - East
-     - 21
-     - ``link_rx_ctl``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - East
-     - 22
-     - VDD
-     - core supply
-     - ``sg13g2_IOPadVdd``
-   * - East
-     - 23
-     - VSS
-     - core supply
-     - ``sg13g2_IOPadVss``
-   * - East
-     - 24
-     - IOVDD
-     - pad supply
-     - ``sg13g2_IOPadIOVdd``
-   * - East
-     - 25
-     - IOVSS
-     - pad supply
-     - ``sg13g2_IOPadIOVss``
-   * - South
-     - 1
-     - ``rst_n``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - South
-     - 2
-     - ``role_strap``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - South
-     - 3
-     - VDD
-     - core supply
-     - ``sg13g2_IOPadVdd``
-   * - South
-     - 4
-     - ``test_mode``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - South
-     - 5
-     - ``scan_en``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - South
-     - 6
-     - VSS
-     - core supply
-     - ``sg13g2_IOPadVss``
-   * - South
-     - 7
-     - IOVDD
-     - pad supply
-     - ``sg13g2_IOPadIOVdd``
-   * - South
-     - 8
-     - ``core_clk``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - South
-     - 9
-     - IOVSS
-     - pad supply
-     - ``sg13g2_IOPadIOVss``
-   * - South
-     - 10
-     - VDD
-     - core supply
-     - ``sg13g2_IOPadVdd``
-   * - South
-     - 11
-     - ``spi_sclk``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - South
-     - 12
-     - ``spi_cs_n``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - South
-     - 13
-     - VSS
-     - core supply
-     - ``sg13g2_IOPadVss``
-   * - South
-     - 14
-     - ``spi_mosi``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - South
-     - 15
-     - ``spi_miso``
-     - out
-     - ``sg13g2_IOPadOut4mA``
-   * - South
-     - 16
-     - ``irq_n``
-     - out
-     - ``sg13g2_IOPadOut4mA``
-   * - West
-     - 1
-     - VDD
-     - core supply
-     - ``sg13g2_IOPadVdd``
-   * - West
-     - 2
-     - ``utmi_hostdisconnect``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - West
-     - 3
-     - ``utmi_dmpulldown``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - West
-     - 4
-     - ``utmi_dppulldown``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - West
-     - 5
-     - ``utmi_reset``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - West
-     - 6
-     - VSS
-     - core supply
-     - ``sg13g2_IOPadVss``
-   * - West
-     - 7
-     - ``utmi_suspendm``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - West
-     - 8
-     - ``utmi_termselect``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - West
-     - 9
-     - ``utmi_xcvrselect[1]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - West
-     - 10
-     - ``utmi_xcvrselect[0]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - West
-     - 11
-     - IOVDD
-     - pad supply
-     - ``sg13g2_IOPadIOVdd``
-   * - West
-     - 12
-     - ``utmi_opmode[1]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - West
-     - 13
-     - ``utmi_opmode[0]``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - West
-     - 14
-     - ``utmi_linestate[1]``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - West
-     - 15
-     - ``utmi_linestate[0]``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - West
-     - 16
-     - IOVSS
-     - pad supply
-     - ``sg13g2_IOPadIOVss``
-   * - West
-     - 17
-     - ``utmi_rxerror``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - West
-     - 18
-     - ``utmi_rxactive``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - West
-     - 19
-     - ``utmi_rxvalid``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - West
-     - 20
-     - ``utmi_txready``
-     - in
-     - ``sg13g2_IOPadIn``
-   * - West
-     - 21
-     - ``utmi_txvalid``
-     - out
-     - ``sg13g2_IOPadOut16mA``
-   * - West
-     - 22
-     - ``utmi_clk``
-     - in
-     - ``sg13g2_IOPadIn``
+The die is 2692.0 x 2692.0 um, with its origin at the south-west corner. It has 84 pads, 66 for signals
+and 18 for supplies.
+
+North side
+----------
+
+========  =================  ===========  =========================  =====  ==============  ===============
+Position  Signal             Direction    Pad cell                   Drive  Pad centre      Bond pad centre
+========  =================  ===========  =========================  =====  ==============  ===============
+1         ``utmi_data[0]``   inout        ``sg13g2_IOPadInOut16mA``  16 mA  377.0, 2462.0   377.0, 2587.0
+2         ``utmi_data[1]``   inout        ``sg13g2_IOPadInOut16mA``  16 mA  474.0, 2462.0   474.0, 2587.0
+3         ``utmi_data[2]``   inout        ``sg13g2_IOPadInOut16mA``  16 mA  571.0, 2462.0   571.0, 2587.0
+4         ``utmi_data[3]``   inout        ``sg13g2_IOPadInOut16mA``  16 mA  668.0, 2462.0   668.0, 2587.0
+5         ``utmi_data[4]``   inout        ``sg13g2_IOPadInOut16mA``  16 mA  765.0, 2462.0   765.0, 2587.0
+6         ``utmi_data[5]``   inout        ``sg13g2_IOPadInOut16mA``  16 mA  861.0, 2462.0   861.0, 2587.0
+7         ``utmi_data[6]``   inout        ``sg13g2_IOPadInOut16mA``  16 mA  958.0, 2462.0   958.0, 2587.0
+8         ``utmi_data[7]``   inout        ``sg13g2_IOPadInOut16mA``  16 mA  1055.0, 2462.0  1055.0, 2587.0
+9         ``utmi_data[8]``   inout        ``sg13g2_IOPadInOut16mA``  16 mA  1152.0, 2462.0  1152.0, 2587.0
+10        ``utmi_data[9]``   inout        ``sg13g2_IOPadInOut16mA``  16 mA  1249.0, 2462.0  1249.0, 2587.0
+11        ``utmi_data[10]``  inout        ``sg13g2_IOPadInOut16mA``  16 mA  1346.0, 2462.0  1346.0, 2587.0
+12        ``utmi_data[11]``  inout        ``sg13g2_IOPadInOut16mA``  16 mA  1443.0, 2462.0  1443.0, 2587.0
+13        ``utmi_data[12]``  inout        ``sg13g2_IOPadInOut16mA``  16 mA  1540.0, 2462.0  1540.0, 2587.0
+14        ``utmi_data[13]``  inout        ``sg13g2_IOPadInOut16mA``  16 mA  1637.0, 2462.0  1637.0, 2587.0
+15        ``utmi_data[14]``  inout        ``sg13g2_IOPadInOut16mA``  16 mA  1734.0, 2462.0  1734.0, 2587.0
+16        ``utmi_data[15]``  inout        ``sg13g2_IOPadInOut16mA``  16 mA  1831.0, 2462.0  1831.0, 2587.0
+17        ``utmi_validh``    inout        ``sg13g2_IOPadInOut16mA``  16 mA  1927.0, 2462.0  1927.0, 2587.0
+18        VDD                core supply  ``sg13g2_IOPadVdd``               2024.0, 2462.0  2024.0, 2587.0
+19        VSS                core supply  ``sg13g2_IOPadVss``               2121.0, 2462.0  2121.0, 2587.0
+20        IOVDD              pad supply   ``sg13g2_IOPadIOVdd``             2218.0, 2462.0  2218.0, 2587.0
+21        IOVSS              pad supply   ``sg13g2_IOPadIOVss``             2315.0, 2462.0  2315.0, 2587.0
+========  =================  ===========  =========================  =====  ==============  ===============
+
+East side
+---------
+
+========  ===================  ===========  =======================  =====  ==============  ===============
+Position  Signal               Direction    Pad cell                 Drive  Pad centre      Bond pad centre
+========  ===================  ===========  =======================  =====  ==============  ===============
+1         ``link_lock``        in           ``sg13g2_IOPadIn``              2462.0, 362.0   2587.0, 362.0
+2         ``link_tx_ctl``      out          ``sg13g2_IOPadOut16mA``  16 mA  2462.0, 444.0   2587.0, 444.0
+3         ``link_tx_data[7]``  out          ``sg13g2_IOPadOut16mA``  16 mA  2462.0, 526.0   2587.0, 526.0
+4         ``link_tx_data[6]``  out          ``sg13g2_IOPadOut16mA``  16 mA  2462.0, 608.0   2587.0, 608.0
+5         ``link_tx_data[5]``  out          ``sg13g2_IOPadOut16mA``  16 mA  2462.0, 690.0   2587.0, 690.0
+6         ``link_tx_data[4]``  out          ``sg13g2_IOPadOut16mA``  16 mA  2462.0, 772.0   2587.0, 772.0
+7         ``link_tx_clk``      out          ``sg13g2_IOPadOut16mA``  16 mA  2462.0, 854.0   2587.0, 854.0
+8         ``link_tx_data[3]``  out          ``sg13g2_IOPadOut16mA``  16 mA  2462.0, 936.0   2587.0, 936.0
+9         ``link_tx_data[2]``  out          ``sg13g2_IOPadOut16mA``  16 mA  2462.0, 1018.0  2587.0, 1018.0
+10        ``link_tx_data[1]``  out          ``sg13g2_IOPadOut16mA``  16 mA  2462.0, 1100.0  2587.0, 1100.0
+11        ``link_tx_data[0]``  out          ``sg13g2_IOPadOut16mA``  16 mA  2462.0, 1182.0  2587.0, 1182.0
+12        ``link_rx_data[0]``  in           ``sg13g2_IOPadIn``              2462.0, 1264.0  2587.0, 1264.0
+13        ``link_rx_data[1]``  in           ``sg13g2_IOPadIn``              2462.0, 1346.0  2587.0, 1346.0
+14        ``link_rx_data[2]``  in           ``sg13g2_IOPadIn``              2462.0, 1428.0  2587.0, 1428.0
+15        ``link_rx_data[3]``  in           ``sg13g2_IOPadIn``              2462.0, 1510.0  2587.0, 1510.0
+16        ``link_rx_clk``      in           ``sg13g2_IOPadIn``              2462.0, 1592.0  2587.0, 1592.0
+17        ``link_rx_data[4]``  in           ``sg13g2_IOPadIn``              2462.0, 1674.0  2587.0, 1674.0
+18        ``link_rx_data[5]``  in           ``sg13g2_IOPadIn``              2462.0, 1756.0  2587.0, 1756.0
+19        ``link_rx_data[6]``  in           ``sg13g2_IOPadIn``              2462.0, 1838.0  2587.0, 1838.0
+20        ``link_rx_data[7]``  in           ``sg13g2_IOPadIn``              2462.0, 1920.0  2587.0, 1920.0
+21        ``link_rx_ctl``      in           ``sg13g2_IOPadIn``              2462.0, 2002.0  2587.0, 2002.0
+22        VDD                  core supply  ``sg13g2_IOPadVdd``             2462.0, 2084.0  2587.0, 2084.0
+23        VSS                  core supply  ``sg13g2_IOPadVss``             2462.0, 2166.0  2587.0, 2166.0
+24        IOVDD                pad supply   ``sg13g2_IOPadIOVdd``           2462.0, 2248.0  2587.0, 2248.0
+25        IOVSS                pad supply   ``sg13g2_IOPadIOVss``           2462.0, 2330.0  2587.0, 2330.0
+========  ===================  ===========  =======================  =====  ==============  ===============
+
+South side
+----------
+
+========  ==============  ===========  ======================  =====  =============  ===============
+Position  Signal          Direction    Pad cell                Drive  Pad centre     Bond pad centre
+========  ==============  ===========  ======================  =====  =============  ===============
+1         ``rst_n``       in           ``sg13g2_IOPadIn``             405.0, 230.0   405.0, 105.0
+2         ``role_strap``  in           ``sg13g2_IOPadIn``             531.0, 230.0   531.0, 105.0
+3         VDD             core supply  ``sg13g2_IOPadVdd``            656.0, 230.0   656.0, 105.0
+4         ``test_mode``   in           ``sg13g2_IOPadIn``             782.0, 230.0   782.0, 105.0
+5         ``scan_en``     in           ``sg13g2_IOPadIn``             907.0, 230.0   907.0, 105.0
+6         VSS             core supply  ``sg13g2_IOPadVss``            1032.0, 230.0  1032.0, 105.0
+7         IOVDD           pad supply   ``sg13g2_IOPadIOVdd``          1158.0, 230.0  1158.0, 105.0
+8         ``core_clk``    in           ``sg13g2_IOPadIn``             1283.0, 230.0  1283.0, 105.0
+9         IOVSS           pad supply   ``sg13g2_IOPadIOVss``          1409.0, 230.0  1409.0, 105.0
+10        VDD             core supply  ``sg13g2_IOPadVdd``            1534.0, 230.0  1534.0, 105.0
+11        ``spi_sclk``    in           ``sg13g2_IOPadIn``             1660.0, 230.0  1660.0, 105.0
+12        ``spi_cs_n``    in           ``sg13g2_IOPadIn``             1785.0, 230.0  1785.0, 105.0
+13        VSS             core supply  ``sg13g2_IOPadVss``            1910.0, 230.0  1910.0, 105.0
+14        ``spi_mosi``    in           ``sg13g2_IOPadIn``             2036.0, 230.0  2036.0, 105.0
+15        ``spi_miso``    out          ``sg13g2_IOPadOut4mA``  4 mA   2161.0, 230.0  2161.0, 105.0
+16        ``irq_n``       out          ``sg13g2_IOPadOut4mA``  4 mA   2287.0, 230.0  2287.0, 105.0
+========  ==============  ===========  ======================  =====  =============  ===============
+
+West side
+---------
+
+========  =======================  ===========  =======================  =====  =============  ===============
+Position  Signal                   Direction    Pad cell                 Drive  Pad centre     Bond pad centre
+========  =======================  ===========  =======================  =====  =============  ===============
+1         VDD                      core supply  ``sg13g2_IOPadVdd``             230.0, 373.0   105.0, 373.0
+2         ``utmi_hostdisconnect``  in           ``sg13g2_IOPadIn``              230.0, 465.0   105.0, 465.0
+3         ``utmi_dmpulldown``      out          ``sg13g2_IOPadOut16mA``  16 mA  230.0, 558.0   105.0, 558.0
+4         ``utmi_dppulldown``      out          ``sg13g2_IOPadOut16mA``  16 mA  230.0, 651.0   105.0, 651.0
+5         ``utmi_reset``           out          ``sg13g2_IOPadOut16mA``  16 mA  230.0, 743.0   105.0, 743.0
+6         VSS                      core supply  ``sg13g2_IOPadVss``             230.0, 836.0   105.0, 836.0
+7         ``utmi_suspendm``        out          ``sg13g2_IOPadOut16mA``  16 mA  230.0, 929.0   105.0, 929.0
+8         ``utmi_termselect``      out          ``sg13g2_IOPadOut16mA``  16 mA  230.0, 1022.0  105.0, 1022.0
+9         ``utmi_xcvrselect[1]``   out          ``sg13g2_IOPadOut16mA``  16 mA  230.0, 1114.0  105.0, 1114.0
+10        ``utmi_xcvrselect[0]``   out          ``sg13g2_IOPadOut16mA``  16 mA  230.0, 1207.0  105.0, 1207.0
+11        IOVDD                    pad supply   ``sg13g2_IOPadIOVdd``           230.0, 1300.0  105.0, 1300.0
+12        ``utmi_opmode[1]``       out          ``sg13g2_IOPadOut16mA``  16 mA  230.0, 1392.0  105.0, 1392.0
+13        ``utmi_opmode[0]``       out          ``sg13g2_IOPadOut16mA``  16 mA  230.0, 1485.0  105.0, 1485.0
+14        ``utmi_linestate[1]``    in           ``sg13g2_IOPadIn``              230.0, 1578.0  105.0, 1578.0
+15        ``utmi_linestate[0]``    in           ``sg13g2_IOPadIn``              230.0, 1670.0  105.0, 1670.0
+16        IOVSS                    pad supply   ``sg13g2_IOPadIOVss``           230.0, 1763.0  105.0, 1763.0
+17        ``utmi_rxerror``         in           ``sg13g2_IOPadIn``              230.0, 1856.0  105.0, 1856.0
+18        ``utmi_rxactive``        in           ``sg13g2_IOPadIn``              230.0, 1949.0  105.0, 1949.0
+19        ``utmi_rxvalid``         in           ``sg13g2_IOPadIn``              230.0, 2041.0  105.0, 2041.0
+20        ``utmi_txready``         in           ``sg13g2_IOPadIn``              230.0, 2134.0  105.0, 2134.0
+21        ``utmi_txvalid``         out          ``sg13g2_IOPadOut16mA``  16 mA  230.0, 2227.0  105.0, 2227.0
+22        ``utmi_clk``             in           ``sg13g2_IOPadIn``              230.0, 2319.0  105.0, 2319.0
+========  =======================  ===========  =======================  =====  =============  ===============
+
+Supply pads
+-----------
+
+======  ===========  =====================  ====  ============================================
+Supply  Kind         Pad cell               Pads  Side and position
+======  ===========  =====================  ====  ============================================
+VDD     core supply  ``sg13g2_IOPadVdd``    5     north 18, east 22, south 3, south 10, west 1
+VSS     core supply  ``sg13g2_IOPadVss``    5     north 19, east 23, south 6, south 13, west 6
+IOVDD   pad supply   ``sg13g2_IOPadIOVdd``  4     north 20, east 24, south 7, west 11
+IOVSS   pad supply   ``sg13g2_IOPadIOVss``  4     north 21, east 25, south 9, west 16
+======  ===========  =====================  ====  ============================================
+
+Scan chains
+-----------
+
+=====  ===============  ===================  ===================  =====  ==================
+Chain  Clock            Scan in              Scan out             Flops  Falling-edge flops
+=====  ===============  ===================  ===================  =====  ==================
+0      ``core_clk``     ``link_rx_data[0]``  ``link_tx_data[0]``  1295   0
+1      ``core_clk``     ``link_rx_data[1]``  ``link_tx_data[1]``  1295   0
+2      ``core_clk``     ``link_rx_data[2]``  ``link_tx_data[2]``  1296   0
+3      ``core_clk``     ``link_rx_data[3]``  ``link_tx_data[3]``  1295   0
+4      ``core_clk``     ``link_rx_data[4]``  ``link_tx_data[4]``  1295   0
+5      ``core_clk``     ``link_rx_data[5]``  ``link_tx_data[5]``  1296   0
+6      ``utmi_clk``     ``link_rx_data[6]``  ``link_tx_data[6]``  486    4
+7      ``link_rx_clk``  ``link_rx_data[7]``  ``link_tx_data[7]``  451    18
+=====  ===============  ===================  ===================  =====  ==================
+
+.. End of the tables generated by scripts/pinout.py.
+
+
+Known limits of this release
+============================
+
+The release is not signed off. These items are open against the specification:
+
+* Idle and partial-load standard-cell power are 24.9% and 44.7% of full load, against 15% and 40%
+  (``make power-workloads`` on the layout of run 18). The cause has not been traced.
+* Sign-off's capacitance check fails on the 17 UTMI bidirectional ports, at 5,292 fF against the 2,095 fF
+  limit of the 16 mA pad that stands for the PHY's driver. The check holds that outside driver to its own
+  Liberty limit under the 5 pF board load. The die's inputs from these ports are timed within the
+  driver's delay tables, which reach 1 to 15 pF, and the item stands as a fault of the check.

@@ -1,25 +1,20 @@
-# Hand-off views of the finished die
+# Timing model of the finished die at one corner
 
-read_db $::env(ODB)
 foreach lib $::env(LIBERTY) {
   read_liberty $lib
 }
-set corner $::env(CORNER)
-set out $::env(OUT)
-file mkdir $out
+read_db $::env(ODB)
 
 # Read the functional constraints without the board's driving cells, because they name the slow
-# pad library and would add their delay to every input arc of the timing model.
+# pad library and would add their delay to every input arc of the model.
 read_sdc $::env(SDC)
+read_spef $::env(SPEF)
 
-# extract the routed wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-if {$::env(VIEWS) == "1"} {
-  write_spef $out/tortona.spef
-  write_abstract_lef -bloat_occupied_layers $out/tortona.lef
-  write_verilog $out/tortona.v
-}
+# time as sign-off does: propagated clocks, on-chip variation, recovery and gating checks
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 
-# one timing model for each corner, each in a session of its own
-write_timing_model -library_name tortona_$corner $out/tortona_$corner.lib
-puts "handoff: wrote the views of corner $corner in $out"
+write_timing_model -library_name tortona_$::env(CORNER) $::env(MODEL)
+puts "handoff: wrote the timing model of corner $::env(CORNER) to $::env(MODEL)"
