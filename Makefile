@@ -412,7 +412,7 @@ ci:
 
 # Sign-off of the finished die, then the project's own checks on its final netlist. Every step runs even
 # when an earlier one fails, so that one run lists every miss. The whole run takes most of an hour.
-SIGNOFF_STEPS := signoff-command check check-scan check-xprop check-gating check-bist
+SIGNOFF_STEPS := signoff-command check check-scan check-xprop check-gating check-bist power-workloads
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.png
 	@passed=0; failed=0; \
@@ -433,10 +433,15 @@ POWER_WORK := build/power
 POWER_WORKLOADS := workload idle partial
 
 power-workloads: $(BUILD)/final.gds
-	for workload in $(POWER_WORKLOADS); do \
+	@mkdir -p $(POWER_WORK)
+	@echo "power: running $(POWER_WORKLOADS) side by side, logs in $(POWER_WORK)"
+	@pids=""; for workload in $(POWER_WORKLOADS); do \
 	  signoff run signoff/$(TOP).toml --only power --out $(POWER_WORK)/$$workload -D workload=$$workload \
-	    -D window_start=$${workload}_start_ns -D window_end=$${workload}_end_ns || exit 1; \
-	done
+	    -D window_start=$${workload}_start_ns -D window_end=$${workload}_end_ns > $(POWER_WORK)/$$workload.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for workload in $(POWER_WORKLOADS); do tail -n 2 $(POWER_WORK)/$$workload.log; done; test $$failed -eq 0
+	$(PYTHON) scripts/power_trace.py $(foreach workload,$(POWER_WORKLOADS),$(POWER_WORK)/$(workload)) > $(POWER_WORK)/trace.txt
 	$(PYTHON) scripts/power_ratio.py --full $(POWER_WORK)/workload/report.json --idle $(POWER_WORK)/idle/report.json \
 	  --partial $(POWER_WORK)/partial/report.json
 
