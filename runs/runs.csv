@@ -22,3 +22,9 @@ run,change,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 20,ECO: scan input lines trimmed from measured slacks; hold target 0.13 and setup margin 0.10 on its extraction,slack,0.017,0.000,-0.014,,,
 21,ECO: setup margin 0.06 plus 0.05 per mm from pad to first flop; setup cost measured across each change,slack,0.017,0.000,0.012,,,
 22,layout of run 21 rebuilt from the committed flow (same DEF); placement grid and antenna on it,signoff-partial,0.017,0.000,0.012,,,
+23,clock root region for the ungated core clock's registers; power over the workload windows (idle 22.7% and partial 43.0% of full load),power,,,,,,
+24,clock gates on the counters pointers and link half words that ran at idle (idle 18.5% and partial 40.3%),power,,,,,,
+25,link send registers and settle counter gated; delay chains removed in the clock root region (idle 14.9% and partial 37.6%; full-load trees 0.95 mW above run 24),power,,,,,,
+26,interrupt status event queue strap and heartbeat counters gated; chain removal found no chain below inverters (idle 17.3% and partial 39.4%),power,,,,,,
+27,chain removal descends through inverters (idle 16.3% and partial 38.6%),power,,,,,,
+28,integration: scan inputs gated at their pads; ECO timed as sign-off; board edges in the constraints; reset synchronizer exceptions by source clock (idle 16.2% and partial 38.5%),signoff-partial,0.233,0.000,0.056,,,
