@@ -721,7 +721,10 @@ Where requests meet
        next token.
    * - two reads or two writes on the packet buffer in one cycle
      - The token path's read (port 0) always wins and the framer's read waits a cycle. Writes of the UTMI
-       and link sides take turns. A waiting request repeats until granted and is never lost.
+       and link sides take turns. A framer read and a write to the same bank take turns too, the read
+       first after reset. A waiting request repeats until granted and is never lost. The order shows at
+       the pins only as a frame starting one link word later, and no rule of this interface depends on
+       it.
    * - a crossing and a reset of either side
      - The whole crossing resets and its entries are lost. Neither side shows ready or valid while either
        side is in reset or has not yet run one clock after it. A lost token or packet is retried by USB,

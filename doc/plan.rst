@@ -481,11 +481,16 @@ Scan uses ``sg13g2_sdfrbp`` flops in eight chains, each inside one clock domain,
 needed: six chains for the core domain, one for UTMI and one for link. Chain ``k`` enters on
 ``link_rx_data[k]`` and leaves on ``link_tx_data[k]`` through a multiplexer selected by ``scan_en``.
 Falling-edge flops come first in their chain and no chain ends on a synchronizer's first stage. The
-chains are stitched by location after the first placement, about 1,400 flops for each core chain, 480
-for UTMI and 450 for link. Every clock gate is ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable.
+chains are stitched by location after the first placement, about 1,300 flops for each core chain, 490
+for UTMI and 450 for link. Each scan input passes an AND gate with ``scan_en`` beside its pad, so in
+``func`` the link data pins reach no chain and need no timing exception, and each core chain begins at
+the free core flop nearest its pad. Every clock gate is ``sg13g2_slgcp_1`` with ``scan_en`` on its test
+enable.
 
 Memory BIST runs March C- on one SRAM at a time at speed, so its supply current stays within the grid's
-budget. It is started over SPI at the head, or by a far register write from the head at the far die, and
+budget. It runs the march with two data backgrounds, one operation per core cycle, so a memory takes 20
+operations per word (10,240 cycles for a 512-word SRAM and 1,280 for the 64-word one, plus a few cycles
+to start and finish). It is started over SPI at the head, or by a far register write from the head at the far die, and
 only while the die is offline (USB detached and the link held in reset). It destroys the buffer, the
 endpoint table and the replay SRAM and sets the fresh flag, so the link restarts afterwards and you must
 configure the endpoint table again.
@@ -501,7 +506,13 @@ domains, retention or isolation. Power is saved by clock gating:
   buffering, their enables come from a flop beside the gate on the ungated clock, one cycle early,
 * every SRAM has its own gate, so no SRAM is enabled or clocked in a cycle without an access,
 * each crossing entry has its own gate, and synthesis adds leaf gates to register groups that share an
-  enable.
+  enable,
+* registers on the ungated clocks that change only on an event (counters, interrupt and event bits,
+  FIFO pointers, the link unit's word registers) sit behind gates of their own, and long counters on
+  the free clock are split so that their upper bits step only on a carry,
+* the registers and gates on the ungated core clock are placed in a 240 x 120 um region at the spine's
+  mouth, and the tree ahead of the root gates is not padded to the gated leaves' latency, so the part
+  of the core clock that runs at idle stays short. The runs record on idle power gives the figures.
 
 The requirement asks for 90% of flops behind a gate, and the placed netlist has 96.2% behind one. Power is
 measured in the head role on three workloads: full load (as in the turnaround table), partial (one bulk
@@ -526,8 +537,8 @@ script rounds to whole rows: a 1,961.76 x 1,961.82 um core at 51.93%. The pad ri
 bond pad, 180 um pad cell), and the core ring needs 45 um outside the core, so the die is
 1,961.76 + 2 (45 + 320) = 2,692 um on a side, 7.25 mm2. The east side is the longest pad row at 25 pads
 of 80 um. It needs 25 x 80 + 26 x 1 + 2 x 320 = 2,666 um, 26 um less than the die, so the core sets the
-outline. The script sizes the outline
-again from each synthesis.
+outline. The outline was frozen with the RTL, and the floorplan
+script places the frozen core and die instead of sizing them again from each synthesis.
 
 Pad ring
 --------
