@@ -429,15 +429,17 @@ signoff-command: $(BUILD)/final.gds
 
 # Standard-cell power of the idle and partial workloads against full load, each from the sign-off
 # command's power check on the final netlist with that workload's run and window.
-POWER_WORK := build/power
+POWER_WORK ?= build/power
 POWER_WORKLOADS := workload idle partial
+POWER_CORNER ?= typ_1p20V_25C
 
 power-workloads: $(BUILD)/final.gds
 	@mkdir -p $(POWER_WORK)
 	@echo "power: running $(POWER_WORKLOADS) side by side, logs in $(POWER_WORK)"
 	@pids=""; for workload in $(POWER_WORKLOADS); do \
 	  signoff run signoff/$(TOP).toml --only power --out $(POWER_WORK)/$$workload -D workload=$$workload \
-	    -D window_start=$${workload}_start_ns -D window_end=$${workload}_end_ns > $(POWER_WORK)/$$workload.log 2>&1 & \
+	    -D window_start=$${workload}_start_ns -D window_end=$${workload}_end_ns -D power_corner=$(POWER_CORNER) \
+	    > $(POWER_WORK)/$$workload.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	for workload in $(POWER_WORKLOADS); do tail -n 2 $(POWER_WORK)/$$workload.log; done; test $$failed -eq 0
@@ -445,7 +447,11 @@ power-workloads: $(BUILD)/final.gds
 	$(PYTHON) scripts/power_ratio.py --full $(POWER_WORK)/workload/report.json --idle $(POWER_WORK)/idle/report.json \
 	  --partial $(POWER_WORK)/partial/report.json
 
-.PHONY: power-ratio-bad
+# the same workloads at the slow corner, for the hand-off figures
+power-workloads-slow:
+	$(MAKE) --no-print-directory power-workloads POWER_CORNER=slow_1p08V_125C POWER_WORK=build/power_slow
+
+.PHONY: power-workloads-slow power-ratio-bad
 power-ratio-bad:
 	@mkdir -p $(CHECK_WORK)
 	@$(call expect_failure,$(PYTHON) scripts/power_ratio.py --full tests/cases/power_ratio_idle_high/full.json \

@@ -5,6 +5,7 @@ design = "design.json"
 workload = "workload"
 window_start = "workload_start_ns"
 window_end = "workload_end_ns"
+power_corner = "typ_1p20V_25C"
 
 # a whole die of 2.7 mm with its pad ring: the decks and extraction take several times a block's time
 patience = 4
@@ -74,9 +75,10 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the flow swaps the flops for scan flops, stitches the eight chains on the link pins and joins every clock gate's test enable to scan_en"
 
-# Power on the full-load workload over its measured window. make power-workloads sets the variables
-# for the idle and partial workloads.
+# Power on the full-load workload over its measured window at the typical corner. make power-workloads
+# sets the variables for the idle and partial workloads, and for the slow corner.
 [power]
+corner = "$power_corner"
 workload = "test=$workload"
 from_ns = "$window_start"
 to_ns = "$window_end"
