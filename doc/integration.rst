@@ -63,10 +63,60 @@ supply pad's place.
      - 3.0 V to 3.6 V
      - four each
 
-Timing is signed off from -40 C to 125 C. At full load, in the head role and at the typical corner, the
-die took 33.8 mW: 14.2 mW in the standard cells, 19.2 mW in the pads and 0.4 mW in the SRAMs
-(``make power-workloads`` on the layout of run 18). The SRAM share comes from the kit's Liberty tables and
-is an estimate.
+Timing is signed off from -40 C to 125 C. In the head role the die took the following power over each
+workload's measured window (``make power-workloads`` in run 29 and ``make power-workloads-slow`` in run 32,
+on the same layout). The SRAM figures come from the kit's Liberty tables and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload, corner
+     - Total
+     - Standard cells
+     - Clock network
+     - Pads
+     - SRAMs
+   * - full load, typical
+     - 33.14 mW
+     - 13.58 mW
+     - 7.57 mW
+     - 19.15 mW
+     - 0.40 mW
+   * - partial, typical
+     - 12.08 mW
+     - 5.23 mW
+     - 2.80 mW
+     - 6.71 mW
+     - 0.13 mW
+   * - idle, typical
+     - 5.86 mW
+     - 2.19 mW
+     - 1.11 mW
+     - 3.66 mW
+     - 0.003 mW
+   * - full load, slow
+     - 26.77 mW
+     - 10.96 mW
+     - 6.04 mW
+     - 15.49 mW
+     - 0.31 mW
+   * - partial, slow
+     - 9.77 mW
+     - 4.21 mW
+     - 2.24 mW
+     - 5.44 mW
+     - 0.12 mW
+   * - idle, slow
+     - 4.77 mW
+     - 1.76 mW
+     - 0.89 mW
+     - 2.99 mW
+     - 0.02 mW
+
+The clock network is part of the standard cells' figure. Idle and partial standard-cell power are
+16.2% and 38.5% of full load at the typical corner (16.0% and 38.4% at the slow one), against limits of
+15% and 40%. With one 512x64 bank under March C- at speed the die took 27.7 mW, 7.86 mW of it in the
+SRAMs, and the static drop was 0.30% (3.7 mV) on VDD (run 31).
 
 This release specifies no ramp order between VDD and IOVDD. Power each die up as follows:
 
@@ -330,7 +380,7 @@ stitched them. To shift:
 
 A load or unload takes as many clocks as the longest chain. Change ``test_mode`` and ``scan_en`` only
 between modes, never while shifting. The scan shift simulation on the final netlist passed through all
-eight chains in both strap settings (``make check-scan`` on the layout of run 18, 8,709 flops). Only shift
+eight chains in both strap settings (``make check-scan`` in run 29, 8,709 flops). Only shift
 is specified and timed in this release, not capture.
 
 Memory test
@@ -348,9 +398,10 @@ head you start it over SPI:
    failing address.
 4. Repeat for the other nine SRAMs.
 
-At the far die the same write goes through a far write, and BIST_RESULT through a far read. On the final
-netlist at 115 MHz each 512-word SRAM took 110.5 us and the state SRAM 33.8 us (``make check-bist`` on
-the layout of run 18), so the ten take about 1.03 ms. Afterwards the link restarts both dies, and you must
+At the far die the same write goes through a far write, and BIST_RESULT through a far read. At 115 MHz
+each 512-word SRAM takes 10,255 core cycles (89.2 us) from the start write to ``irq_n``, and the state
+SRAM 1,294 (11.3 us), so the ten take about 0.82 ms (the bench's ``bist`` run, and the final netlist in
+run 29). Afterwards the link restarts both dies, and you must
 configure both again.
 
 
@@ -602,12 +653,12 @@ Scan chains
 =====  ===============  ===================  ===================  =====  ==================
 Chain  Clock            Scan in              Scan out             Flops  Falling-edge flops
 =====  ===============  ===================  ===================  =====  ==================
-0      ``core_clk``     ``link_rx_data[0]``  ``link_tx_data[0]``  1295   0
-1      ``core_clk``     ``link_rx_data[1]``  ``link_tx_data[1]``  1295   0
-2      ``core_clk``     ``link_rx_data[2]``  ``link_tx_data[2]``  1296   0
-3      ``core_clk``     ``link_rx_data[3]``  ``link_tx_data[3]``  1295   0
-4      ``core_clk``     ``link_rx_data[4]``  ``link_tx_data[4]``  1295   0
-5      ``core_clk``     ``link_rx_data[5]``  ``link_tx_data[5]``  1296   0
+0      ``core_clk``     ``link_rx_data[0]``  ``link_tx_data[0]``  1296   0
+1      ``core_clk``     ``link_rx_data[1]``  ``link_tx_data[1]``  1296   0
+2      ``core_clk``     ``link_rx_data[2]``  ``link_tx_data[2]``  1297   0
+3      ``core_clk``     ``link_rx_data[3]``  ``link_tx_data[3]``  1292   0
+4      ``core_clk``     ``link_rx_data[4]``  ``link_tx_data[4]``  1296   0
+5      ``core_clk``     ``link_rx_data[5]``  ``link_tx_data[5]``  1295   0
 6      ``utmi_clk``     ``link_rx_data[6]``  ``link_tx_data[6]``  486    4
 7      ``link_rx_clk``  ``link_rx_data[7]``  ``link_tx_data[7]``  451    18
 =====  ===============  ===================  ===================  =====  ==================
@@ -620,9 +671,14 @@ Known limits of this release
 
 The release is not signed off. These items are open against the specification:
 
-* Idle and partial-load standard-cell power are 24.9% and 44.7% of full load, against 15% and 40%
-  (``make power-workloads`` on the layout of run 18). The cause has not been traced.
-* Sign-off's capacitance check fails on the 17 UTMI bidirectional ports, at 5,292 fF against the 2,095 fF
-  limit of the 16 mA pad that stands for the PHY's driver. The check holds that outside driver to its own
-  Liberty limit under the 5 pF board load. The die's inputs from these ports are timed within the
-  driver's delay tables, which reach 1 to 15 pF, and the item stands as a fault of the check.
+* Idle standard-cell power is 2.19 mW, 16.2% of full load, against 15% (``make power-workloads`` in run
+  29). Partial load meets its 40%. The logic that samples in every cycle (the clock and reset unit, the
+  FIFOs' synchronizers and the link unit's capture registers) and its clock trees set the remainder.
+* The project's memory test check on the final netlist fails in the bench run's USB traffic before the
+  test, while every memory passes March C-; the sign-off's own gate-level runs of the same bench pass.
+  The cause has not been traced.
+* The whole sign-off has not yet given SIGNOFF PASS: run 29 failed only its comparison with the recorded
+  figures, which run 30 renewed.
+
+What was not run: the kit's extra DRC rules (they run on one core for over an hour on this die) and scan
+capture (only shift is specified and timed).

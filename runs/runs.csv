@@ -28,3 +28,7 @@ run,change,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 26,interrupt status event queue strap and heartbeat counters gated; chain removal found no chain below inverters (idle 17.3% and partial 39.4%),power,,,,,,
 27,chain removal descends through inverters (idle 16.3% and partial 38.6%),power,,,,,,
 28,integration: scan inputs gated at their pads; ECO timed as sign-off; board edges in the constraints; reset synchronizer exceptions by source clock (idle 16.2% and partial 38.5%),signoff-partial,0.233,0.000,0.056,,,
+29,make signoff in a clean checkout of 65c95a9 (1:51:13): 28 checks pass and record fails on run 18's recorded figures; own checks: check-bist and power-workloads (idle 16.2%) fail,signoff,0.233,0.000,0.056,,0,
+30,signoff --only bench slack constrained exceptions sdc power routing --record on the layout of run 29: renews the recorded figures,signoff-partial,0.233,0.000,0.056,,,
+31,power and IR drop with one 512x64 bank under March C- on the layout of run 29 (27.7 mW; drop 0.30% on VDD against 1.6%),power,,,,,,
+32,power of the three workloads at the slow corner on the layout of run 29 (idle 16.0% and partial 38.4% of full load),power,,,,,,
