@@ -198,7 +198,8 @@ The UTMI bus is system-synchronous to ``utmi_clk`` at the die's pin. `Board timi
 input and output budgets, and `Input edges`_ the edges that the PHY must drive.
 
 The die's own outputs drive 5 pF each. Their 10% to 90% transitions at that load, from the timing of the
-hand-off netlist with its parasitics (``make handoff-check`` on the layout of run 18), are at most:
+hand-off netlist with its parasitics (``make handoff-check`` on the layout of run 18, whose pads and loads
+are those of the final layout), are at most:
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +477,9 @@ The read-back compares:
      - the timer, in every timing run above, and its checksum
      - the checksum in sign-off's report
 
-On the layout of run 18, read back with the constraints that its sign-off read, all 89 items passed:
+On the views of run 29, 83 of the 89 items passed. The six misses are the parasitics of two output
+nets of the link clock's tree, whose leaf buffers drive nothing (the ECO moved their registers to a
+branch of their own and left them in place), so no corner's SPEF holds them. The other figures:
 
 .. list-table::
    :header-rows: 1
@@ -487,20 +490,20 @@ On the layout of run 18, read back with the constraints that its sign-off read, 
      - Worst hold slack, ``func``
      - Model against flat netlist
    * - ``slow_1p08V_125C``
-     - 607.771 pF
-     - -0.0612 ns
-     - 0.1615 ns
-     - +0.0146 ns
+     - 662.482 pF
+     - 0.2332 ns
+     - 0.2443 ns
+     - +0.0270 ns
    * - ``typ_1p20V_25C``
-     - 542.653 pF
-     - 1.6562 ns
-     - 0.1153 ns
-     - +0.0077 ns
+     - 591.501 pF
+     - 3.4091 ns
+     - 0.1505 ns
+     - +0.0078 ns
    * - ``fast_1p32V_m40C``
-     - 477.534 pF
-     - 2.6466 ns
-     - 0.0678 ns
-     - -0.0027 ns
+     - 520.521 pF
+     - 4.1067 ns
+     - 0.0561 ns
+     - -0.0024 ns
 
 The capacitance and slack figures equal sign-off's to the last digit shown. The last column is the
 largest difference of a port slack between the model and the flat netlist, over 116 port slacks at each
