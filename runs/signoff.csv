@@ -1,5 +1,9 @@
 name,figure,value
+tortona,bench_bist_end_ns,1.15703e+06
+tortona,bench_bist_start_ns,1.06786e+06
 tortona,bench_bulk_bytes_per_microframe,6656
+tortona,bench_far_bulk_bytes_per_microframe,6656
+tortona,bench_far_turnaround_max_utmi_clocks,4
 tortona,bench_idle_end_ns,1.33414e+06
 tortona,bench_idle_start_ns,214666
 tortona,bench_idle_tokens,9
@@ -13,13 +17,13 @@ tortona,bench_workload_start_ns,208866
 tortona,cell_area_um2,904210
 tortona,core_area_um2,3.84862e+06
 tortona,die_area_um2,7.24686e+06
-tortona,excepted_endpoints,2530
-tortona,exceptions,35
-tortona,hold_slack_ns,-0.058894
+tortona,excepted_endpoints,2520
+tortona,exceptions,33
+tortona,hold_slack_ns,0.056095
 tortona,max_delays_ns,8.695
 tortona,period_ns,8.695
-tortona,power_mw,27.7722
-tortona,setup_slack_ns,-0.061225
+tortona,power_mw,33.1376
+tortona,setup_slack_ns,0.233238
 tortona,synth_cells,31753
-tortona,timed_endpoints,47115
-tortona,wire_length_um,3.51817e+06
+tortona,timed_endpoints,47139
+tortona,wire_length_um,3.76325e+06
