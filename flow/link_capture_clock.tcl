@@ -116,6 +116,7 @@ if { [llength $moved] > 0 } {
     expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}
   }} } $moved]
   set groups [expr {([llength $ordered] + 7) / 8}]
+  set emptied {}
   set size [expr {([llength $ordered] + $groups - 1) / $groups}]
   for { set index 0 } { $index < $groups } { incr index } {
     set group [lrange $ordered [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
@@ -125,6 +126,7 @@ if { [llength $moved] > 0 } {
     [$branch findITerm A] connect $gate_net
     [$branch findITerm [expr {$inversions % 2 == 0 ? "X" : "Y"}]] connect $branch_net
     foreach iterm $group {
+      lappend emptied [[$iterm getNet] getName]
       $iterm disconnect
       $iterm connect $branch_net
     }
@@ -133,6 +135,37 @@ if { [llength $moved] > 0 } {
     $branch setPlacementStatus PLACED
   }
   puts "link capture: [llength $late] registers moved to $groups branch cells ([$branch_master getName]) on [$gate_net getName]"
+
+  # Remove the tree cells that the move left without a load, and their nets, walking up towards the gate.
+  set removed {}
+  set nets [lsort -unique $emptied]
+  while { [llength $nets] > 0 } {
+    set next {}
+    foreach name $nets {
+      set net [$block findNet $name]
+      if { $net == "NULL" || [llength [net_loads $net]] > 0 || $name == [$gate_net getName] } {
+        continue
+      }
+      set driver [net_driver $net]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if { ![string match sg13g2_inv_* $master] && ![string match sg13g2_buf_* $master] } {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      if { $input != "NULL" } {
+        lappend next [$input getName]
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  puts "link capture: [llength $removed] tree cells left without a load removed: [join $removed { }]"
   report_capture_arrivals "after" $port_registers $link_period
 } else {
   puts "link capture: every port register within 0.3 ns of the mean"
