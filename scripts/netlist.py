@@ -168,9 +168,25 @@ def liberty_models(cells_liberty, skip, out):
     subprocess.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {cells_liberty}; write_verilog -noattr {raw}"],
                    check=True)
     text = raw.read_text()
-    kept = [m.group(0) for m in re.finditer(r"module (\w+)\(.*?\nendmodule\n", text, re.S) if m.group(1) not in skip]
+    kept = [power_on_reset(m.group(0)) for m in re.finditer(r"module (\w+)\(.*?\nendmodule\n", text, re.S)
+            if m.group(1) not in skip]
     Path(out).write_text("`timescale 1ns/1ps\n\n" + "".join(kept))
     return len(kept)
+
+
+def power_on_reset(module):
+    """Apply each flop's asynchronous controls once just after time zero too
+
+    A flop whose reset is held from power-on sees no edge on it, so an edge-triggered model would keep
+    its random start value until its clock runs. Behind a shut clock gate that is never.
+    """
+    flop = re.compile(r"( *)always @\(posedge CLK(?:, (?:pos|neg)edge \w+)+\)\n((?: *(?:else )?if \(.*\n)+) *else .*\n")
+
+    def with_initial(match):
+        indent, controls = match.group(1), match.group(2)
+        return match.group(0) + f"{indent}initial begin\n{indent}  #0.001;\n" + controls + f"{indent}end\n"
+
+    return flop.sub(with_initial, module)
 
 
 def model_names(paths):
