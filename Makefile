@@ -391,7 +391,7 @@ check-gating-bad:
 check-bist-bad: $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_WORK)
 	@$(call expect_failure,$(BIST) --netlist $(CHECK_NETLIST) --patch tests/cases/bist_bank5_swapped_enables.txt \
-	  --work $(CHECK_WORK)/bist_bad,bist_bad,'memory test of memory 5' 'bist: FAIL, the memory test run')
+	  --work $(CHECK_WORK)/bist_bad,bist_bad,'memory test of memory 5' 'the memory test run did not pass')
 
 # protocol models, outside CI
 model:
@@ -424,8 +424,9 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.png
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# RELEASE=1 runs the command with the release bars, under which nothing may stay open.
 signoff-command: $(BUILD)/final.gds
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(if $(filter 1,$(RELEASE)),--release)
 
 # Standard-cell power of the idle and partial workloads against full load, each from the sign-off
 # command's power check on the final netlist with that workload's run and window.
