@@ -123,6 +123,14 @@ Results
      - 5.23
      - 38.5%
      - 0.53 mW, 42 buffers
+   * - 37
+     - the release: run 28's layout with five emptied link clock buffers removed
+     - 13.57
+     - 2.18
+     - 16.1%
+     - 5.22
+     - 38.4%
+     - 0.53 mW, 42 buffers
 
 Runs 25 and 26 show how much the tree builder's result varies between netlists that differ in a few
 registers. In run 25 the first form of change 3 removed 7 buffers, and the tree came out with 40; in

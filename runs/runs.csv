@@ -32,3 +32,9 @@ run,change,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 30,signoff --only bench slack constrained exceptions sdc power routing --record on the layout of run 29: renews the recorded figures,signoff-partial,0.233,0.000,0.056,,,
 31,power and IR drop with one 512x64 bank under March C- on the layout of run 29 (27.7 mW; drop 0.30% on VDD against 1.6%),power,,,,,,
 32,power of the three workloads at the slow corner on the layout of run 29 (idle 16.0% and partial 38.4% of full load),power,,,,,,
+33,make finish with the link capture ECO removing the tree cells it empties (5 removed; slack after the ECO equal to run 29's),eco,0.233,0.000,0.056,,,
+34,make check-bist probes on the netlists of runs 29 and 33: the check's Liberty flop models kept random values behind shut gates; with each flop's reset applied after time zero the check passes (861 s) and its bad case fails,check,,,,,,
+35,far bench run with the measurement shortened to three microframes: the late SOF (125.8 us) traced to the R16 oversized packet crossing the microframe end; no RTL change,bench-probe,,,,,,
+36,RTL bench from random start values: far fails with seed 1 (FIFO write pointer unreset behind its gate at time zero) and seeds 3/4/8/9 (endpoint table assertion at time zero); listed,bench-probe,,,,,,
+37,release: make signoff RELEASE=1 in a clean checkout of f4cbeaf (1:36:12): SIGNOFF PASS with the release bars (30 checks); own checks pass but power-workloads (idle 16.1%); handoff-check 89 of 89,signoff,0.233,0.000,0.056,,0,
+38,make power-workloads-slow on the release layout of run 37 (idle 16.0% and partial 38.4% of full load at the slow corner),power,,,,,,
