@@ -64,8 +64,8 @@ supply pad's place.
      - four each
 
 Timing is signed off from -40 C to 125 C. In the head role the die took the following power over each
-workload's measured window (``make power-workloads`` in run 29 and ``make power-workloads-slow`` in run 32,
-on the same layout). The SRAM figures come from the kit's Liberty tables and are estimates.
+workload's measured window (``make power-workloads`` in run 37, the release, and ``make power-workloads-slow``
+in run 38, on the same layout). The SRAM figures come from the kit's Liberty tables and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -77,46 +77,46 @@ on the same layout). The SRAM figures come from the kit's Liberty tables and are
      - Pads
      - SRAMs
    * - full load, typical
-     - 33.14 mW
-     - 13.58 mW
-     - 7.57 mW
+     - 33.13 mW
+     - 13.57 mW
+     - 7.56 mW
      - 19.15 mW
      - 0.40 mW
    * - partial, typical
-     - 12.08 mW
-     - 5.23 mW
-     - 2.80 mW
+     - 12.07 mW
+     - 5.22 mW
+     - 2.79 mW
      - 6.71 mW
      - 0.13 mW
    * - idle, typical
-     - 5.86 mW
-     - 2.19 mW
-     - 1.11 mW
+     - 5.85 mW
+     - 2.18 mW
+     - 1.10 mW
      - 3.66 mW
      - 0.003 mW
    * - full load, slow
-     - 26.77 mW
-     - 10.96 mW
+     - 26.76 mW
+     - 10.95 mW
      - 6.04 mW
      - 15.49 mW
      - 0.31 mW
    * - partial, slow
-     - 9.77 mW
-     - 4.21 mW
+     - 9.76 mW
+     - 4.20 mW
      - 2.24 mW
      - 5.44 mW
      - 0.12 mW
    * - idle, slow
-     - 4.77 mW
-     - 1.76 mW
+     - 4.76 mW
+     - 1.75 mW
      - 0.89 mW
      - 2.99 mW
      - 0.02 mW
 
 The clock network is part of the standard cells' figure. Idle and partial standard-cell power are
-16.2% and 38.5% of full load at the typical corner (16.0% and 38.4% at the slow one), against limits of
+16.1% and 38.4% of full load at the typical corner (16.0% and 38.4% at the slow one), against limits of
 15% and 40%. With one 512x64 bank under March C- at speed the die took 27.7 mW, 7.86 mW of it in the
-SRAMs, and the static drop was 0.30% (3.7 mV) on VDD (run 31).
+SRAMs, and the static drop was 0.30% (3.7 mV) on VDD (run 31, on the layout of run 29).
 
 This release specifies no ramp order between VDD and IOVDD. Power each die up as follows:
 
@@ -381,7 +381,7 @@ stitched them. To shift:
 
 A load or unload takes as many clocks as the longest chain. Change ``test_mode`` and ``scan_en`` only
 between modes, never while shifting. The scan shift simulation on the final netlist passed through all
-eight chains in both strap settings (``make check-scan`` in run 29, 8,709 flops). Only shift
+eight chains in both strap settings (``make check-scan`` in run 37, 8,709 flops). Only shift
 is specified and timed in this release, not capture.
 
 Memory test
@@ -402,7 +402,7 @@ head you start it over SPI:
 At the far die the same write goes through a far write, and BIST_RESULT through a far read. At 115 MHz
 each 512-word SRAM takes 10,255 core cycles (89.2 us) from the start write to ``irq_n``, and the state
 SRAM 1,294 (11.3 us), so the ten take about 0.82 ms (the bench's ``bist`` run, and the final netlist in
-run 29). Afterwards the link restarts both dies, and you must
+run 37). Afterwards the link restarts both dies, and you must
 configure both again.
 
 
@@ -477,9 +477,7 @@ The read-back compares:
      - the timer, in every timing run above, and its checksum
      - the checksum in sign-off's report
 
-On the views of run 29, 83 of the 89 items passed. The six misses are the parasitics of two output
-nets of the link clock's tree, whose leaf buffers drive nothing (the ECO moved their registers to a
-branch of their own and left them in place), so no corner's SPEF holds them. The other figures:
+On the views of run 37, the release, all 89 items passed:
 
 .. list-table::
    :header-rows: 1
@@ -490,18 +488,18 @@ branch of their own and left them in place), so no corner's SPEF holds them. The
      - Worst hold slack, ``func``
      - Model against flat netlist
    * - ``slow_1p08V_125C``
-     - 662.482 pF
+     - 662.481 pF
      - 0.2332 ns
      - 0.2443 ns
      - +0.0270 ns
    * - ``typ_1p20V_25C``
-     - 591.501 pF
-     - 3.4091 ns
+     - 591.500 pF
+     - 3.4044 ns
      - 0.1505 ns
      - +0.0078 ns
    * - ``fast_1p32V_m40C``
-     - 520.521 pF
-     - 4.1067 ns
+     - 520.520 pF
+     - 4.1037 ns
      - 0.0561 ns
      - -0.0024 ns
 
@@ -672,16 +670,20 @@ Chain  Clock            Scan in              Scan out             Flops  Falling
 Known limits of this release
 ============================
 
-The release is not signed off. These items are open against the specification:
+Release 1.0 is signed off by the sign-off command with the release bars (run 37). One target of the
+specification is missed, and four behaviours are worth knowing:
 
-* Idle standard-cell power is 2.19 mW, 16.2% of full load, against 15% (``make power-workloads`` in run
-  29). Partial load meets its 40%. The logic that samples in every cycle (the clock and reset unit, the
+* Idle standard-cell power is 2.18 mW, 16.1% of full load, against 15% (``make power-workloads`` in run
+  37). Partial load meets its 40%. The logic that samples in every cycle (the clock and reset unit, the
   FIFOs' synchronizers and the link unit's capture registers) and its clock trees set the remainder.
-* The project's memory test check on the final netlist fails in the bench run's USB traffic before the
-  test, while every memory passes March C-; the sign-off's own gate-level runs of the same bench pass.
-  The cause has not been traced.
-* The whole sign-off has not yet given SIGNOFF PASS: run 29 failed only its comparison with the recorded
-  figures, which run 30 renewed.
+* A device that sends more than its endpoint's maximum packet across the end of a microframe delays the
+  far die's next SOF by the rest of that packet (0.8 us was seen). The die does not disable the port on
+  such babble.
+* The far die waits 400 core cycles (3.48 us), counted at the UTMI port, for a device's response
+  before it counts a timeout, where a high-speed host's timeout expires within 736 to 816 bit times
+  (1.5 to 1.7 us) on the bus.
+* The worst hold path at the fast corner ends on an SRAM input, and the SRAMs' fast Liberty is
+  characterized at -55 C, against -40 C for the cells. The kit has no SRAM view at -40 C.
 
-What was not run: the kit's extra DRC rules (they run on one core for over an hour on this die) and scan
-capture (only shift is specified and timed).
+What was not run: the kit's extra DRC rules (a release of over 10,000 cells leaves them out, and they
+run on one core for over an hour on this die) and scan capture (only shift is specified and timed).

@@ -514,12 +514,50 @@ domains, retention or isolation. Power is saved by clock gating:
   mouth, and the tree ahead of the root gates is not padded to the gated leaves' latency, so the part
   of the core clock that runs at idle stays short. The runs record on idle power gives the figures.
 
-The requirement asks for 90% of flops behind a gate, and the placed netlist has 96.2% behind one. Power is
+The requirement asks for 90% of flops behind a gate, and the final netlist has 97.6% behind one (run
+37). Power is
 measured in the head role on three workloads: full load (as in the turnaround table), partial (one bulk
 stream at a quarter of that rate plus interrupt polling) and idle (every endpoint polled and NAKed
 locally, SOF every microframe). Idle standard-cell power must stay within 15% and partial within 40% of
 full load. SRAM power comes from the kit's Liberty tables, so every power figure that includes the SRAMs
 is an estimate.
+
+The release layout took the following power over each workload's measured window, from the sign-off
+command's power check (typical corner in run 37, slow corner in run 38). Idle misses its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Total, typical
+     - Standard cells, typical
+     - Share of full load
+     - Total, slow
+     - Standard cells, slow
+     - Share of full load
+   * - full load
+     - 33.13 mW
+     - 13.57 mW
+     -
+     - 26.76 mW
+     - 10.95 mW
+     -
+   * - partial
+     - 12.07 mW
+     - 5.22 mW
+     - 38.4%
+     - 9.76 mW
+     - 4.20 mW
+     - 38.4%
+   * - idle
+     - 5.85 mW
+     - 2.18 mW
+     - 16.1%
+     - 4.76 mW
+     - 1.75 mW
+     - 16.0%
+
+The totals include the pads and the SRAMs (0.40 mW at full load, typical).
 
 
 Floorplan
