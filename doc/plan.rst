@@ -133,6 +133,17 @@ The three source clocks are asynchronous to each other. In mode ``func`` both ``
 (setup and hold) and ``fast_1p32V_m40C`` (hold) with 5% OCV. Power and IR drop are taken at
 ``typ_1p20V_25C``.
 
+The core clock enters at the south pad and reaches a net at the spine's mouth, from which every unit's
+root gate, the spare clock's gate and the registers on the ungated clock hang. Behind each gate the tree
+builder builds the unit's tree. In release 1.3.1 the units' mean latencies at the slow corner lay between
+2.15 and 2.74 ns and the ungated registers' between 1.63 and 2.15 ns, so the largest register pairs ran
+from the packet buffer and the device engine into the root gates' enable flops and the synchronizers
+beside them (1.22 ns). Two of the four largest pairs are scan paths into SCD pins and two are
+functional. Release 1.4 measures the mean latency of each unit's registers once the tree is built,
+and a delay line behind each gate brings every unit, and the spare flops, to the mean of the latest unit.
+The ungated registers keep one shared delay line ahead of them, not a chain for each register, so that
+the part of the clock that runs at idle stays small.
+
 Everything that crosses between domains goes through one of the four crossings or a two-flop
 synchronizer: SPI, ``rst_n``, ``role_strap``, ``link_lock``, the core's view of ``utmi_linestate``, the
 UTMI receive activity that wakes the head engine, and a few status toggles. FIFO pointers are
@@ -542,9 +553,9 @@ domains, retention or isolation. Power is saved by clock gating:
 * the registers and gates on the ungated core clock are placed in a 240 x 120 um region at the spine's
   mouth, and the tree ahead of the root gates is not padded to the gated leaves' latency, so the part
   of the core clock that runs at idle stays short,
-* the seven core root gates hang on one net at the end of the clock trunk, and each unit's share of the
-  tree's balancing lies behind its own gate as delay cells. The runs record on idle power gives the
-  figures.
+* the seven core root gates and the spare clock's gate hang on one net at the end of the clock trunk,
+  and the delay that brings each unit to the common latency lies behind its own gate as delay cells.
+  The spare clock is stopped until a fix starts it. The runs record on idle power gives the figures.
 
 The requirement asks for 90% of flops behind a gate, and the final netlist has 98.4% of its 8,737 flops
 behind one (run 60). Power is
@@ -672,24 +683,26 @@ Spare cells
 The base layers carry islands of spare cells, so that a fix after first silicon can be made in the metal
 and via masks alone. The logic most likely to need one is the far die's line timers and line monitor,
 the transaction and toggle state of both engines, the endpoint match and the SPI registers. A fix there
-was taken as about 20 gates and 8 flops inside one unit, which must be found in the islands within reach
-of that unit. Each island holds one cell of every kind that such a fix uses:
+is taken as about 20 gates and 8 flops inside one unit, which must be found free within 150 um of that
+unit's own cells. Release 1.3.1's change used 14 gates of six kinds (AND, inverter, NOR, OR, AOI and
+OAI) from five islands and no flop, and two of its islands ran short of NOR and OR gates. Each island
+therefore holds two of each of those kinds:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 30 40 30
 
    * - Kind
      - Cells
      - Inputs tied
    * - Inverting gates
-     - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - two each of ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - low, except the NAND's (high)
    * - Non-inverting gates
-     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - two each of ``sg13g2_and2_1``, ``sg13g2_or2_1``
      - AND high, OR low
    * - AOI and OAI
-     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - two each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
      - low
    * - Multiplexer and XOR
      - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
@@ -698,45 +711,63 @@ of that unit. Each island holds one cell of every kind that such a fix uses:
      - ``sg13g2_buf_1``, ``sg13g2_buf_4``
      - low
    * - Flops
-     - two ``sg13g2_dfrbpq_1``, the design's reset flop without the scan multiplexer
-     - D low, RESET_B high, CLK on a unit clock
+     - four ``sg13g2_dfrbpq_1``, the design's reset flop without the scan multiplexer
+     - D low, RESET_B high, CLK on the spare clock
    * - Ties
      - ``sg13g2_tielo``, ``sg13g2_tiehi``
      - the island's own
 
-An island is 15 cells in two abutting rows, 29.76 x 7.56 um and 223 um2 of cells. Every input sits on
-one of the island's two tie cells, so a fix cuts one tie wire for each pin that it takes, and every
-output stays open. The spare flops are left off the scan chains, since a flop that a fix adds would
-break a chain's length and order.
+An island is 24 cells in two abutting rows, 57.12 x 7.56 um. Every input sits on one of the island's two
+tie cells, so a fix cuts one tie wire for each pin that it takes, and every output stays open. The spare
+flops are left off the scan chains, since a flop that a fix adds would break a chain's length and order.
 
-The spare flops' clock pins are connected in the base layers, because a clock wire added by a fix would
-load a tree leaf that was balanced without it, and the leaves already carry the fanout limit of 8. Each
-spare flop joins the root clock of the unit whose registers lie nearest, at the output of that unit's
-root gate and ahead of any enable gate, and the tree builder balances it with that unit. The clock
-therefore runs whenever the unit runs, which is what a fix inside the unit needs. The link's clocks are
-left out, since their trees set the link's port timing. A fix in another domain cuts the clock wire at
-the flop and joins a leaf of that domain. The trees that reach the spare flops spread further, which
-cost about 600 hold buffers. Hanging the spare flops on the nearest leaves after the trees were built
-was tried instead, and left clock wires of several hundred um with slews three times the limit. RESET_B is tied high rather than joined to a reset net,
-because a reset net added in the base would load a reset tree for flops that may never be used. A fix
-that needs the reset cuts the tie and joins the nearest reset buffer of its unit.
+Islands are placed after global placement, once the units have their places, and are fixed before the
+cells are legalised around them. Each named unit's cells are split in two along their longer spread,
+and an island goes to the site nearest the middle of each half. The remaining islands go, one at a time,
+to the site nearest the logic cell that lies farthest from every island. Sites keep 20 um from each other
+and stay clear of the SRAMs with their 10 um halos, the keep-out and the clock root region. The layout
+holds 28 islands, 12 beside the six named units and 16 elsewhere, which is 672 cells (about 2.1% of
+synthesis's logic cells, against 1,635 cells and 5.5% in release 1.3). The spare-cell report gives each
+named unit's free gates, of each kind that release 1.3.1 used, and free flops within 150 um of its cells,
+beside the distance of every logic cell to its nearest island. That distance is reported, not bounded.
+Release 1.3 sited its islands so that every point of the rows lay within 145 um of one, which took 109.
 
-The islands are fixed on the rows before placement at sites chosen so that every point of the rows lies
-within 145 um (Manhattan) of an island. Rows are sampled every 10 um along their centre lines, so every
-cell's centre lies within 150 um of an island wherever placement puts it. The sites avoid the SRAMs with
-their 10 um halos, the keep-out and the clock root region, and they fall in the channels and on the
-spine where the engines and the bank interface sit as well as along the core's edges. On the 2.4 mm2 of
-rows this takes 109 islands, 1,635 cells, which is 5.5% of the 29,993 logic cells of synthesis and 3.6%
-of their area, or 3.5% of the 46,562 cells of the final layout that are neither fill, decap nor pads
-(2.6% of their area). With 1.5 to 2% of the logic cells, 30 to 40 islands, the farthest row would lie about
-300 um from an island (the same site search gives 41 islands at 270 um and 55 at 230 um), so the reach
-sets the count.
+The spare flops have a clock of their own. A gate at the core clock root (``spare_clock_gate``) drives
+the spare clock, which the tree builder buffers to all the spare flops, and a delay line behind the gate
+brings them to the latency of the units' registers. The gate's enable comes from a flop beside it
+(``spare_clock_enable``) whose data input is tied low, so the spare clock stops at the first core clock
+edge and stays stopped. A tie on the enable would stop the clock for the timer too, and the spare flops
+would then be unclocked registers. A fix that takes a spare flop moves that flop's data input to the
+high tie beside it (``spare_clock_hi``), and every spare flop then runs in phase with the units. RESET_B
+is tied high, because a reset net added in the base would load a reset tree for flops that may never be
+used. A fix that needs the reset cuts the tie and joins the nearest reset buffer of its unit.
 
-Release 1.3.1 uses 14 spare gates of five islands near the line monitor and the device engine for the
-far die's remote wake and recovery, and no spare flop. Its RTL keeps every register of release 1.3: the
-wake enters the line monitor's state register at the data inputs of its multiplexer, and the recovery
-reads the unit count that the high-speed state already keeps. The integration notes (Metal-only changes)
-list the cells.
+Release 1.3 hung its spare flops on the root gated clock of the nearest unit, so that a fix needed no
+clock wire, and the trees that reached them shifted whole units. Hanging them on finished leaves instead
+had left clock wires of up to 865 um and a clock slew of 459 ps, and a clock wire that a fix adds would
+load a leaf balanced without it. Release 1.4 makes three choices against release 1.3's cost, as the run
+record on the spare flops' cost measured it (release 1.3 against release 1.2, slow corner unless named):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Choice
+     - Figure it is meant to move
+     - Expected
+   * - Spare flops on a branch of their own from the clock root
+     - core clock skew over register pairs 1.216 ns (1.2: 0.824), hold buffers 2,115 (1.2: 1,508), 921 of
+       them into the device engine (1.2: 99)
+     - back to release 1.2's figures or below, since no unit's tree carries a spare flop
+   * - Spare clock stopped until a fix starts it
+     - spare flops' clock pins 0.302 mW and their share of the clock cells 0.716 mW; full load at typical
+       34.07 mW (1.2: 32.71)
+     - about 1 mW less, to within 0.2 mW of release 1.2
+   * - 28 islands of 24 cells beside the named units
+     - 1,635 spare cells, 5.5% of synthesis's logic cells
+     - about 680 cells, near 2%, with each named unit still in reach of 20 gates and 8 flops
+
+Release 1.4's run record gives the figures that it reached.
 
 Power grid
 ----------
