@@ -8,7 +8,7 @@ BUILD ?= build/$(TOP)
 
 # LAYOUT = base builds the whole layout from $(RTL_DIR); LAYOUT = metal takes release 1.3's routed layout
 # and makes the metal-only change of eco/release_1_3_1.eco on it.
-LAYOUT ?= metal
+LAYOUT ?= base
 BASE_BUILD := build/release_1_3
 BASE_RTL := $(BASE_BUILD)/rtl
 METAL_RTL_PATCH := eco/release_1_3_1.patch
@@ -51,8 +51,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(shell command -v $(PNR_EXE)) SPARE_CELLS=$(SPARE_CELLS) $(PNR_FLOW_ARGS)
 PNR = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
 FLOORPLAN_SCRIPTS := flow/config.mk flow/keep_cells.tcl flow/floorplan.py flow/io_placement.tcl flow/tracks.tcl flow/fastroute.tcl flow/clock_root.tcl \
-	flow/scan_swap.tcl flow/macro_placement.tcl flow/rows.tcl flow/pdn.tcl flow/spare_cells.tcl scripts/spare_sites.py flow/export.tcl
-PLACE_SCRIPTS := flow/config.mk flow/global_place_hooks.tcl flow/scan_stitch.tcl flow/spare_clocks.tcl flow/export.tcl
+	flow/scan_swap.tcl flow/macro_placement.tcl flow/rows.tcl flow/pdn.tcl flow/export.tcl
+PLACE_SCRIPTS := flow/config.mk flow/global_place_hooks.tcl flow/scan_stitch.tcl flow/spare_cells.tcl scripts/spare_sites.py flow/export.tcl
 
 # Each stage's stamp holds the hash of its inputs and is rewritten only when that hash changes, so a
 # stage reruns when the content of an input changes and not when only its time does.

@@ -60,14 +60,13 @@ export RTLMP_ARGS = -halo_width 0 -halo_height 0
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
-# Spare-cell islands, fixed on the rows once the grid is built. SPARE_CELLS = 0 leaves them out and
-# builds release 1.2's layout. Sites are picked so that every point of the rows lies within 145 um of an
-# island. The rows are sampled every 10 um along their centre lines, so a cell's centre lies at most 5 um
-# beyond a sampled point, and within 150 um of an island.
+# Spare-cell islands, placed after global placement (SPARE_CELLS = 0 leaves them out): two beside each unit
+# that a fix is most likely to need, and the rest where the logic lies farthest from an island. 28 islands
+# of 24 cells and the spare clock's four come to 2.3% of synthesis's logic cells.
 export SPARE_CELLS ?= 1
-export POST_PDN_TCL = $(FLOW_DIR)/spare_cells.tcl
 export SPARE_SITES_SCRIPT = $(PROJECT_DIR)/scripts/spare_sites.py
-export SPARE_PLACE_REACH = 145
+export SPARE_ISLANDS = 28
+export SPARE_ISLANDS_PER_UNIT = 2
 
 # Place
 # The pads already buffer the ports.
@@ -78,7 +77,7 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 
 # The pads fix every port, so the flow skips placement without them, and the first global placement is
-# the one that this hook follows. It stitches the scan chains and puts the spare flops on unit clocks.
+# the one that this hook follows. It stitches the scan chains and places the spare-cell islands.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_hooks.tcl
 
 # Clock tree
@@ -92,9 +91,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC := $(PROJECT_DIR)/constraints/tortona_func.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
-# Hold into the SRAMs needs this margin to survive extraction. Setup keeps a little for the wires
-# that routing adds.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold keeps a margin for the wires that routing adds. The ECO stage repairs hold again on the
+# extracted wires, so this margin need not cover the SRAM inputs' whole change with extraction. At 0.1 ns
+# half of the scan input hold buffers sat between flops clocked within 0.05 ns of each other. Setup keeps
+# a little margin too.
+export HOLD_SLACK_MARGIN = 0.07
 export SETUP_SLACK_MARGIN = 0.05
 
 # Route

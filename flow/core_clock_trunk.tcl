@@ -18,6 +18,11 @@ foreach unit $trunk_units {
   }
   lappend ::trunk_root_gates $gate
 }
+set spare_gate [$block findInst spare_clock_gate]
+if { $spare_gate != "NULL" } {
+  lappend trunk_units spare
+  lappend ::trunk_root_gates $spare_gate
+}
 set root_gates $::trunk_root_gates
 
 proc trunk_loads { net } {
@@ -58,6 +63,27 @@ proc mean { values } {
 
 proc pins_arrival { pins } {
   mean [lmap pin $pins { pin_arrival [[lindex $pin 0] findITerm [lindex $pin 1]] }]
+}
+
+# register clock pins below a net, through repeaters, delay cells and clock gates
+proc clock_sinks { net } {
+  set sinks {}
+  foreach load [trunk_loads $net] {
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if { [is_repeater $inst] || [string match sg13g2_dlygate* $master] } {
+      lappend sinks {*}[clock_sinks [[trunk_output $inst] getNet]]
+    } elseif { [string match sg13g2_*lgcp* $master] } {
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks $load
+    }
+  }
+  return $sinks
+}
+
+proc sinks_arrival { sinks } {
+  mean [lmap sink $sinks { pin_arrival $sink }]
 }
 
 # tell whether a repeater leads to a root gate through repeaters alone
@@ -171,6 +197,21 @@ $root_driver swapMaster [$db findMaster $driver_master]
 $root_driver setLocation {*}$middle
 $root_driver setPlacementStatus PLACED
 
+# The branching net may carry eight loads, the seven unit gates and one more. The spare clock's gate and
+# the free branch's line share a buffer there.
+set free_root $root_net
+if { $spare_gate != "NULL" } {
+  set free_root [odb::dbNet_create $block core_clock_shared]
+  $free_root setSigType CLOCK
+  set shared [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] core_clock_shared_buffer]
+  $shared setLocation {*}$middle
+  $shared setPlacementStatus PLACED
+  [$shared findITerm A] connect $root_net
+  [$shared findITerm X] connect $free_root
+  [$spare_gate findITerm CLK] disconnect
+  [$spare_gate findITerm CLK] connect $free_root
+}
+
 # Delay cells, with their delays measured on this layout. A buffer ends each line, so that the loads
 # see a sharp edge.
 set ::delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
@@ -274,7 +315,7 @@ foreach pin $free_pins {
 set free_xs [lmap pin $free_pins { lindex [[lindex $pin 0] getLocation] 0 }]
 set free_ys [lmap pin $free_pins { lindex [[lindex $pin 0] getLocation] 1 }]
 set free_middle [list [expr {round([mean $free_xs])}] [expr {round([mean $free_ys])}]]
-set trial [delay_line core_clock_free_delay $root_net $free_net [concat $::delay_masters [list $::end_master]] $free_middle]
+set trial [delay_line core_clock_free_delay $free_root $free_net [concat $::delay_masters [list $::end_master]] $free_middle]
 estimate_parasitics -placement
 foreach inst $trial {
   set master [[$inst getMaster] getName]
@@ -284,21 +325,33 @@ foreach inst $trial {
 remove_line $trial
 
 # the free branch keeps its arrival
-set free_start [pin_arrival [trunk_driver $root_net]]
-set free_line [fitted_line core_clock_free_delay $root_net $free_net $free_middle $free_pins $free_target \
+set free_start [pin_arrival [trunk_driver $free_root]]
+set free_line [fitted_line core_clock_free_delay $free_root $free_net $free_middle $free_pins $free_target \
   [expr {$free_target - $free_start - 0.1}]]
 set added [llength $free_line]
 
-# put back each unit's delay behind its gate
+# Bring every unit's registers, and the spare flops, to the mean latency of the latest unit, with delay
+# behind each unit's gate. The tree builder balanced the units only coarsely, and the pairs between units
+# set the core clock's skew.
 estimate_parasitics -placement
+set unit_sinks [dict create]
+set natural [dict create]
+foreach unit $trunk_units gate $root_gates {
+  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+  dict set unit_sinks $unit $sinks
+  dict set natural $unit [sinks_arrival $sinks]
+  puts [format "clock trunk: %-15s %5d registers at %.3f ns without delay" $unit [llength $sinks] [dict get $natural $unit]]
+}
+set common [tcl::mathfunc::max {*}[dict values $natural]]
+puts [format "clock trunk: registers of every unit brought to %.3f ns" $common]
 foreach unit $trunk_units gate $root_gates {
   set pins [dict get $unit_pins $unit]
-  set lost [expr {[dict get $old_arrival [$gate getName]] - [pin_arrival [$gate findITerm CLK]]}]
+  set lost [expr {$common - [dict get $natural $unit]}]
   if { $lost < 0.6 * $::stage_delay(sg13g2_buf_2) } {
     puts [format "clock trunk: %-15s %.3f ns early, no delay" $unit $lost]
     continue
   }
-  set target [dict get $old_branch $unit]
+  set target [expr {[pins_arrival $pins] + $lost}]
   set gated_pin [$gate findITerm GCLK]
   set gated_net [$gated_pin getNet]
   $gated_pin disconnect
@@ -310,6 +363,19 @@ foreach unit $trunk_units gate $root_gates {
   puts [format "clock trunk: %-15s %.3f ns early, %d delay cells" $unit $lost [llength $cells]]
 }
 
+# The free branch's registers join the same latency, through its one shared line.
+set free_sinks [clock_sinks $free_net]
+set free_shift [expr {$common - [sinks_arrival $free_sinks]}]
+if { abs($free_shift) > 0.03 } {
+  set wanted [expr {[line_delay $free_line] + $free_shift}]
+  set shifted_target [expr {[pins_arrival $free_pins] + $free_shift}]
+  set added [expr {$added - [llength $free_line]}]
+  remove_line $free_line
+  set free_line [fitted_line core_clock_free_delay $free_root $free_net $free_middle $free_pins $shifted_target $wanted]
+  incr added [llength $free_line]
+  puts [format "clock trunk: free branch registers moved by %.3f ns, %d line cells" $free_shift [llength $free_line]]
+}
+
 # legalise and report
 detailed_placement
 estimate_parasitics -placement
@@ -318,5 +384,9 @@ foreach unit $trunk_units gate $root_gates {
     [dict get $old_arrival [$gate getName]] [pin_arrival [$gate findITerm CLK]] [dict get $old_branch $unit] \
     [pins_arrival [dict get $unit_pins $unit]]]
 }
+foreach unit $trunk_units {
+  puts [format "clock trunk: %-15s registers at %.3f ns" $unit [sinks_arrival [dict get $unit_sinks $unit]]]
+}
+puts [format "clock trunk: free branch registers %d at %.3f ns" [llength $free_sinks] [sinks_arrival $free_sinks]]
 puts [format "clock trunk: free branch %.3f ns before, %.3f after; %d repeaters removed, %d cells added" \
   $free_target [pins_arrival $free_pins] [llength $chain] $added]

@@ -1,4 +1,4 @@
 # After global placement
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
-source [file join [file dirname [info script]] spare_clocks.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]

@@ -2,23 +2,17 @@
 """Spare-cell island sites"""
 
 import argparse
-import heapq
 import json
 import sys
 
-
-def read_floor(path):
-    with open(path) as handle:
-        floor = json.load(handle)
-    rows = sorted((row["y"], row["x0"], row["x1"], row["orient"]) for row in floor["rows"])
-    return floor, rows
+import numpy
 
 
 def row_pairs(rows, height):
-    """Two abutting rows give an island its lower and upper half, each as runs of free x"""
+    """Two abutting rows give an island its lower and upper half"""
     by_y = {}
-    for y, x0, x1, orient in rows:
-        by_y.setdefault(round(y, 3), []).append((x0, x1, orient))
+    for row in rows:
+        by_y.setdefault(round(row["y"], 3), []).append((row["x0"], row["x1"], row["orient"]))
     pairs = []
     for y, spans in sorted(by_y.items()):
         upper = by_y.get(round(y + height, 3))
@@ -37,104 +31,104 @@ def overlaps(box, blocks):
     return any(x0 < b[2] and x1 > b[0] and y0 < b[3] and y1 > b[1] for b in blocks)
 
 
-def box_distance(box, point):
-    x0, y0, x1, y1 = box
-    x, y = point
-    return max(x0 - x, x - x1, 0) + max(y0 - y, y - y1, 0)
+def box_distances(boxes, points):
+    """Manhattan distance of each point (rows) to each box (columns)"""
+    boxes = numpy.asarray(boxes, dtype=float).reshape(-1, 4)
+    x = points[:, 0:1]
+    y = points[:, 1:2]
+    dx = numpy.maximum(numpy.maximum(boxes[:, 0] - x, x - boxes[:, 2]), 0)
+    dy = numpy.maximum(numpy.maximum(boxes[:, 1] - y, y - boxes[:, 3]), 0)
+    return dx + dy
+
+
+def two_centres(points):
+    """Split a unit's cells in two along their longer spread, and give the median of each half"""
+    if len(points) < 2:
+        return [points[0], points[0]]
+    axis = int(numpy.argmax(numpy.ptp(points, axis=0)))
+    order = numpy.argsort(points[:, axis])
+    halves = [points[order[: len(order) // 2]], points[order[len(order) // 2:]]]
+    return [numpy.median(half, axis=0) for half in halves]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--floor", required=True, help="rows, blocked boxes and island size (JSON) from the layout")
-    parser.add_argument("--reach", type=float, required=True, help="largest distance to an island, um (Manhattan)")
-    parser.add_argument("--step", type=float, default=10.0, help="grid of the row area and of the candidate sites, um")
+    parser.add_argument("--floor", required=True, help="rows, fixed boxes, units and logic cells (JSON) from the layout")
+    parser.add_argument("--islands", type=int, required=True, help="number of islands")
+    parser.add_argument("--per-unit", type=int, required=True, help="islands beside each named unit")
+    parser.add_argument("--step", type=float, default=2.4, help="grid of the candidate sites along a row, um")
+    parser.add_argument("--clearance", type=float, default=20.0, help="gap between two islands, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    floor, rows = read_floor(args.floor)
+    with open(args.floor) as handle:
+        floor = json.load(handle)
     width, height, site = floor["island_width"], floor["row_height"], floor["site_width"]
     blocks = [tuple(box) for box in floor["blocked"]]
-    print(f"spare sites: {len(rows)} rows, {len(blocks)} blocked boxes, island {width:.2f} x {2 * height:.2f} um",
-          flush=True)
+    logic = numpy.asarray(floor["logic"], dtype=float).reshape(-1, 2)
+    units = {name: numpy.asarray(points, dtype=float).reshape(-1, 2) for name, points in floor["units"].items()}
+    print(f"spare sites: {len(floor['rows'])} rows, {len(blocks)} fixed boxes, {len(logic)} logic cells, "
+          f"island {width:.2f} x {2 * height:.2f} um", flush=True)
+    for name, points in units.items():
+        if len(points) == 0:
+            sys.exit(f"spare sites: FAIL, no cell of unit {name}")
 
-    # sample the free row area on a grid
-    points = []
-    for y, x0, x1, _ in rows:
-        x = x0 + args.step / 2
-        while x < x1:
-            if not overlaps((x, y, x + 0.01, y + height), blocks):
-                points.append((x, y + height / 2))
-            x += args.step
-    bucket_size = 50.0
-    buckets = {}
-    for index, (x, y) in enumerate(points):
-        buckets.setdefault((int(x // bucket_size), int(y // bucket_size)), []).append(index)
-
-    # candidate sites: the lower left corner of an island on every other pair of abutting rows
+    # candidate sites: the lower left corner of an island on a pair of abutting rows, in the free runs
     candidates = []
-    pairs = row_pairs(rows, height)
-    pair_ys = sorted({pair[0] for pair in pairs})
-    keep_y = set(pair_ys[::2])
-    for y, lo, hi, orient, upper_orient in pairs:
-        if y not in keep_y:
-            continue
-        x = lo
-        while x + width <= hi:
-            snapped = lo + round((x - lo) / site) * site
-            box = (snapped, y, snapped + width, y + 2 * height)
-            if not overlaps(box, blocks):
-                candidates.append((snapped, y, orient, upper_orient))
-            x += args.step
-    if not points or not candidates:
-        sys.exit("spare sites: FAIL, no row area or no free site")
-    print(f"spare sites: {len(points)} row points, {len(candidates)} candidate sites", flush=True)
+    for y, lo, hi, orient, upper_orient in row_pairs(floor["rows"], height):
+        cuts = sorted((b[0], b[2]) for b in blocks if b[1] < y + 2 * height and b[3] > y and b[0] < hi and b[2] > lo)
+        start = lo
+        for cut_lo, cut_hi in cuts + [(hi, hi)]:
+            x = lo + numpy.ceil((start - lo) / site - 1e-6) * site
+            while x + width <= min(cut_lo, hi) + 1e-6:
+                candidates.append((round(x, 3), y, orient, upper_orient))
+                x += max(site, round(args.step / site) * site)
+            start = max(start, cut_hi)
+    if not candidates:
+        sys.exit("spare sites: FAIL, no free site")
+    centres = numpy.array([(x + width / 2, y + height) for x, y, _, _ in candidates])
+    print(f"spare sites: {len(candidates)} candidate sites", flush=True)
 
-    # points within reach of each candidate
-    boxes = [(x, y, x + width, y + 2 * height) for x, y, _, _ in candidates]
-    span = int(args.reach // bucket_size) + 2
-    cover = []
-    for box in boxes:
-        bx, by = int(box[0] // bucket_size), int(box[1] // bucket_size)
-        covered = set()
-        for gx in range(bx - span, bx + span + 1):
-            for gy in range(by - span, by + span + 1):
-                for index in buckets.get((gx, gy), ()):
-                    if box_distance(box, points[index]) <= args.reach:
-                        covered.add(index)
-        cover.append(covered)
-
-    # pick the site that covers most of what is left, until nothing is (lazy greedy)
-    uncovered = set(range(len(points)))
-    heap = [(-len(covered), index) for index, covered in enumerate(cover)]
-    heapq.heapify(heap)
     chosen = []
-    while uncovered:
-        if not heap:
-            sys.exit(f"spare sites: FAIL, {len(uncovered)} row points out of reach of every site")
-        gain, index = heapq.heappop(heap)
-        fresh = len(cover[index] & uncovered)
-        if fresh == 0:
-            continue
-        if heap and fresh < -heap[0][0]:
-            heapq.heappush(heap, (-fresh, index))
-            continue
-        chosen.append(index)
-        uncovered -= cover[index]
 
-    # drop an island whose points the others cover
-    for index in sorted(chosen, key=lambda i: len(cover[i])):
-        rest = [i for i in chosen if i != index]
-        if rest and len(set().union(*(cover[i] for i in rest))) == len(points):
-            chosen = rest
-    chosen.sort(key=lambda i: (candidates[i][1], candidates[i][0]))
+    def take(target, reason):
+        """the free site nearest to a point, clear of the islands already taken"""
+        distance = numpy.abs(centres - target).sum(axis=1)
+        for index in numpy.argsort(distance):
+            x, y = candidates[index][:2]
+            box = (x - args.clearance, y - args.clearance, x + width + args.clearance, y + 2 * height + args.clearance)
+            if not overlaps(box, [island_box(i) for i in chosen]):
+                chosen.append(index)
+                print(f"spare sites: i{len(chosen) - 1:03d} at {x:.2f} {y:.2f} um, {distance[index]:.1f} um from "
+                      f"the {reason}", flush=True)
+                return
+        sys.exit(f"spare sites: FAIL, no free site for the {reason}")
 
-    farthest = max(min(box_distance(boxes[i], point) for i in chosen) for point in points)
-    islands = [{"name": f"i{number:03d}", "x": round(candidates[i][0], 3), "y": round(candidates[i][1], 3),
-                "orient": candidates[i][2], "upper_orient": candidates[i][3]} for number, i in enumerate(chosen)]
+    def island_box(index):
+        x, y = candidates[index][:2]
+        return (x, y, x + width, y + 2 * height)
+
+    # islands beside each named unit, in the middle of each half of its cells
+    for name, points in units.items():
+        for half, target in enumerate(two_centres(points)[: args.per_unit]):
+            take(target, f"{name} cells' half {half + 1}")
+
+    # the rest where the logic lies farthest from an island
+    while len(chosen) < args.islands:
+        distance = box_distances([island_box(i) for i in chosen], logic).min(axis=1)
+        take(logic[int(numpy.argmax(distance))], f"farthest logic cell ({distance.max():.1f} um)")
+
+    distance = box_distances([island_box(i) for i in chosen], logic).min(axis=1)
+    print(f"spare sites: {len(chosen)} islands; logic cells to the nearest island: median {numpy.median(distance):.1f} "
+          f"um, 90% within {numpy.percentile(distance, 90):.1f} um, farthest {distance.max():.1f} um", flush=True)
+    for name, points in units.items():
+        near = (box_distances([island_box(i) for i in chosen], points).min(axis=0) <= 150.0).sum()
+        print(f"spare sites: {name}: {near} islands within 150 um of its cells", flush=True)
+
     with open(args.out, "w") as handle:
-        for island in islands:
-            handle.write(f"{island['name']} {island['x']:.3f} {island['y']:.3f} {island['orient']} {island['upper_orient']}\n")
-    print(f"spare sites: {len(islands)} islands, farthest row point {farthest:.1f} um from an island", flush=True)
+        for number, index in enumerate(chosen):
+            x, y, orient, upper_orient = candidates[index]
+            handle.write(f"i{number:03d} {x:.3f} {y:.3f} {orient} {upper_orient}\n")
 
 
 if __name__ == "__main__":
