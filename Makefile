@@ -466,19 +466,24 @@ pinout-bad:
 	  --check,pinout_bad,'FAIL east 13' 'FAIL east 14')
 
 # Spare-cell islands of the final layout: their reach from the logic cells, the recipe and place of each
-# island, and the report of what each spare pin is tied to, written to doc/spare_cells.rst.
+# island, the spare clock of release 1.4's recipe, and the report of what each spare pin is tied to,
+# written to doc/spare_cells.rst. Both scripts read release 1.3's recipe and release 1.4's. SPARE_ECO is
+# the change file whose spares the layout uses (empty for a layout of other base layers), and
+# SPARE_SYNTH the synthesized netlist that the base layers were placed from.
 SPARE_REACH_UM ?= 150
-SPARE_REACH = $(PYTHON) scripts/spare_reach.py --lef $(LEF_FILES)
+SPARE_ECO ?= $(METAL_ECO_FILE)
+SPARE_SYNTH ?= $(if $(filter metal,$(LAYOUT)),$(BASE_BUILD),$(BUILD))/synth/$(TOP).v
+SPARE_REACH = $(PYTHON) scripts/spare_reach.py --lef $(LEF_FILES) --fix-kinds $(METAL_ECO_FILE)
 SPARE_REPORT = $(PYTHON) scripts/spare_report.py --lef $(LEF_FILES)
 
 .PHONY: spare-reach spare-report spare-reach-bad spare-report-bad
 
 spare-reach: $(BUILD)/final.def
 	$(SPARE_REACH) --def $(BUILD)/final.def --floorplan $(BUILD)/floorplan/floorplan.json --limit $(SPARE_REACH_UM) \
-	  --eco eco/release_1_3_1.eco
+	  --synth $(SPARE_SYNTH) $(if $(SPARE_ECO),--eco $(SPARE_ECO))
 
 spare-report: $(BUILD)/final.def
-	$(SPARE_REPORT) --def $(BUILD)/final.def --eco eco/release_1_3_1.eco --out doc/spare_cells.rst
+	$(SPARE_REPORT) --def $(BUILD)/final.def $(if $(SPARE_ECO),--eco $(SPARE_ECO)) --out doc/spare_cells.rst
 
 # Both checks must fail on the case's islands, each for every fault that the case was written for.
 spare-reach-bad:
@@ -494,7 +499,7 @@ spare-reach-bad:
 	  'FAIL spare_i001_or2/B: on u_core.u_host_engine.token_next.* the change file gives u_core.u_utmi_port' \
 	  'FAIL spare_i002_xor2: listed but still on its ties' 'FAIL spare_i005_inv: in the change file .* not in the layout' \
 	  'FAIL spare_i003_buf_weak/X: output connected' \
-	  'PASS unit line_monitor .* 39 free gates and 8 free flops against 20 and 8. 5 in use' \
+	  'PASS unit line_monitor .* 39 free gates and 8 free flops against 20 and 8. 5 in use; free by kind inv 4. nor2 4. and2 3' \
 	  'nand2 *3 islands')
 
 spare-report-bad:

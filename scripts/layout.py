@@ -5,6 +5,63 @@ import re
 ROTATED = {"E", "W", "FE", "FW"}
 SUPPLY_USES = {"POWER", "GROUND"}
 SPARE = re.compile(r"spare_i(\d{3})_(\w+)$")
+REPEATER_LIMIT = 64
+
+# island recipes by release: role and cell, lower row first
+RECIPES = {
+    "1.3": {
+        "inv": "sg13g2_inv_1",
+        "buf_weak": "sg13g2_buf_1",
+        "buf_strong": "sg13g2_buf_4",
+        "nand2": "sg13g2_nand2_1",
+        "nor2": "sg13g2_nor2_1",
+        "and2": "sg13g2_and2_1",
+        "or2": "sg13g2_or2_1",
+        "aoi21": "sg13g2_a21oi_1",
+        "oai21": "sg13g2_o21ai_1",
+        "mux2": "sg13g2_mux2_1",
+        "xor2": "sg13g2_xor2_1",
+        "flop0": "sg13g2_dfrbpq_1",
+        "flop1": "sg13g2_dfrbpq_1",
+        "tielo": "sg13g2_tielo",
+        "tiehi": "sg13g2_tiehi",
+    },
+    "1.4": {
+        "flop0": "sg13g2_dfrbpq_1",
+        "flop1": "sg13g2_dfrbpq_1",
+        "cgate": "sg13g2_slgcp_1",
+        "inv": "sg13g2_inv_1",
+        "nand2": "sg13g2_nand2_1",
+        "nor2": "sg13g2_nor2_1",
+        "and2": "sg13g2_and2_1",
+        "or2": "sg13g2_or2_1",
+        "aoi21": "sg13g2_a21oi_1",
+        "oai21": "sg13g2_o21ai_1",
+        "tielo": "sg13g2_tielo",
+        "flop2": "sg13g2_dfrbpq_1",
+        "flop3": "sg13g2_dfrbpq_1",
+        "inv_b": "sg13g2_inv_1",
+        "nand2_b": "sg13g2_nand2_1",
+        "nor2_b": "sg13g2_nor2_1",
+        "and2_b": "sg13g2_and2_1",
+        "or2_b": "sg13g2_or2_1",
+        "aoi21_b": "sg13g2_a21oi_1",
+        "oai21_b": "sg13g2_o21ai_1",
+        "mux2": "sg13g2_mux2_1",
+        "xor2": "sg13g2_xor2_1",
+        "buf_weak": "sg13g2_buf_1",
+        "buf_strong": "sg13g2_buf_4",
+        "tiehi": "sg13g2_tiehi",
+    },
+}
+KNOWN_ROLES = set().union(*RECIPES.values())
+
+# release 1.4's spare clock root, three cells that belong to no island
+CLOCK_ROOT = {
+    "spare_clock_gate": "sg13g2_slgcp_1",
+    "spare_clock_tielo": "sg13g2_tielo",
+    "spare_clock_tiehi": "sg13g2_tiehi",
+}
 
 
 class LayoutError(Exception):
@@ -22,7 +79,9 @@ class Macro:
         return [pin for pin, (way, use) in self.pins.items() if way == direction and use not in SUPPLY_USES]
 
     def role(self):
-        """flop, tie or gate, from the cell's pins"""
+        """flop, clock gate, tie or gate, from the cell's pins"""
+        if "GCLK" in self.pins:
+            return "clock gate"
         if "CLK" in self.pins:
             return "flop"
         if not self.signal_pins("INPUT") and self.signal_pins("OUTPUT"):
@@ -113,7 +172,7 @@ CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
 
 
 def read_def(path, macros, sites, nets_with=None):
-    """Rows, components and, for nets_with, the nets whose pins name that text
+    """Rows, components and, for nets_with, the nets whose pins name that text (every net for "")
 
     Without nets_with the reading stops at the end of the components, which is all that the
     placement checks need and a small part of a routed DEF.
@@ -238,18 +297,109 @@ def read_def(path, macros, sites, nets_with=None):
     return layout
 
 
-def spare_islands(layout):
-    """island number -> {role: component}, and the names that start with spare_ but break the pattern"""
-    islands, unreadable = {}, []
-    for name, component in layout.components.items():
-        if not name.startswith("spare_"):
-            continue
-        match = SPARE.match(name)
-        if not match:
-            unreadable.append(name)
-            continue
-        islands.setdefault(int(match.group(1)), {})[match.group(2)] = component
-    return islands, unreadable
+def role_kind(role):
+    """Kind of an island's role: flop0 to flop3 are flops, and a role ending in _b is a second cell of its kind"""
+    if re.fullmatch(r"flop\d", role):
+        return "flop"
+    return role[:-2] if role.endswith("_b") else role
+
+
+class Spares:
+    """The spare cells of a layout: the islands by number, the spare clock root and the names that fit neither
+
+    A layout holds one release's recipe. It is release 1.4's once any island role that only that recipe
+    has, or a cell of the spare clock root, is found, and release 1.3's otherwise.
+    """
+
+    def __init__(self, layout):
+        self.islands, self.root, self.misnamed = {}, {}, []
+        for name, component in layout.components.items():
+            if not name.startswith("spare_"):
+                continue
+            match = SPARE.match(name)
+            if name in CLOCK_ROOT:
+                self.root[name] = component
+            elif match and match.group(2) in KNOWN_ROLES:
+                self.islands.setdefault(int(match.group(1)), {})[match.group(2)] = component
+            else:
+                self.misnamed.append(name)
+        only_new = set(RECIPES["1.4"]) - set(RECIPES["1.3"])
+        newer = self.root or any(only_new & set(cells) for cells in self.islands.values())
+        self.release = "1.4" if newer else "1.3"
+        self.recipe = RECIPES[self.release]
+
+    def cells(self):
+        return [c for cells in self.islands.values() for c in cells.values()] + list(self.root.values())
+
+
+class Connections:
+    """Net of each pin, and the drivers and loads of each net that was read"""
+
+    def __init__(self, layout, macros):
+        self.components, self.macros = layout.components, macros
+        self.net_of, self.drivers, self.loads = {}, {}, {}
+        for net in layout.nets.values():
+            drivers, loads = [], []
+            for owner, pin in net.pins:
+                self.net_of[(owner, pin)] = net.name
+                (drivers if self.direction(owner, pin) == "OUTPUT" else loads).append((owner, pin))
+            self.drivers[net.name], self.loads[net.name] = drivers, loads
+
+    def direction(self, owner, pin):
+        component = self.components.get(owner)
+        if component is None:
+            return None
+        return self.macros[component.master].pins.get(pin, (None, None))[0]
+
+    def repeater(self, owner):
+        """Input and output pin and 1 for an inverter, 0 for a buffer; None for any other cell"""
+        component = self.components.get(owner)
+        if component is None or not component.master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            return None
+        macro = self.macros[component.master]
+        inputs, outputs = macro.signal_pins("INPUT"), macro.signal_pins("OUTPUT")
+        if len(inputs) != 1 or len(outputs) != 1:
+            return None
+        return inputs[0], outputs[0], int(component.master.startswith("sg13g2_inv_"))
+
+    def source(self, net):
+        """Driver pin behind a net through buffers and inverters, the inverters and the repeaters passed
+
+        The driver is None where a net on the way has no driver or several, or is not read.
+        """
+        inverters, passed = 0, []
+        for _ in range(REPEATER_LIMIT):
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return None, inverters, passed
+            owner, pin = drivers[0]
+            repeater = self.repeater(owner)
+            if repeater is None:
+                return drivers[0], inverters, passed
+            inverters += repeater[2]
+            passed.append(owner)
+            net = self.net_of.get((owner, repeater[0]))
+            if net is None:
+                return None, inverters, passed
+        raise LayoutError(f"more than {REPEATER_LIMIT} buffers and inverters in a row behind {net}")
+
+    def sinks(self, net):
+        """Pins that a net reaches through buffers and inverters, each with the inverters passed"""
+        found, seen, stack = [], set(), [(net, 0)]
+        while stack:
+            name, inverters = stack.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            if len(seen) > 100 * REPEATER_LIMIT:
+                raise LayoutError(f"the tree behind {net} does not end")
+            for owner, pin in self.loads.get(name, []):
+                repeater = self.repeater(owner)
+                if repeater is None or pin != repeater[0]:
+                    found.append(((owner, pin), inverters))
+                elif (owner, repeater[1]) in self.net_of:
+                    stack.append((self.net_of[(owner, repeater[1])], inverters + repeater[2]))
+        return found
 
 
 def bounding_box(boxes):

@@ -3,33 +3,18 @@
 
 import argparse
 import json
+import os
+import re
 import sys
 import time
 from collections import Counter
 
 import numpy
 
-from layout import LayoutError, bounding_box, grown, overlaps, read_def, read_lef, spare_islands
-from spare_report import ChangeError, check_spares, read_changes
-
-# roles that every island must hold, with their cells
-RECIPE = {
-    "inv": "sg13g2_inv_1",
-    "buf_weak": "sg13g2_buf_1",
-    "buf_strong": "sg13g2_buf_4",
-    "nand2": "sg13g2_nand2_1",
-    "nor2": "sg13g2_nor2_1",
-    "and2": "sg13g2_and2_1",
-    "or2": "sg13g2_or2_1",
-    "aoi21": "sg13g2_a21oi_1",
-    "oai21": "sg13g2_o21ai_1",
-    "mux2": "sg13g2_mux2_1",
-    "xor2": "sg13g2_xor2_1",
-    "flop0": "sg13g2_dfrbpq_1",
-    "flop1": "sg13g2_dfrbpq_1",
-    "tielo": "sg13g2_tielo",
-    "tiehi": "sg13g2_tiehi",
-}
+from layout import (Connections, LayoutError, RECIPES, SPARE, Spares, bounding_box, grown, overlaps, read_def,
+                    read_lef, role_kind)
+from netlist import Netlist, kit_files, read_liberty
+from spare_report import ChangeError, check_spare_clock, check_spares, flops_in_use, read_changes
 
 # units that a fix may need to reach, by instance-name prefix
 UNITS = {
@@ -44,6 +29,7 @@ FIX_GATES = 20
 FIX_FLOPS = 8
 
 SRAM_HALO_UM = 10.0
+BAND_UM = 50.0
 CHUNK = 8192
 
 
@@ -75,6 +61,41 @@ def kind_of(name, macro):
     return None
 
 
+def synthesis_logic(path, macros, pdk_root):
+    """Logic cells of a synthesized netlist and their area
+
+    They are counted as sign-off's size check counts them (its figure logic_cells): every cell but the
+    SRAMs, the cells without a signal pin (the supply pads), the buffers and the ties. A buffer is a cell
+    whose one driven pin repeats one input, so the delay cells and the one-way pads count as buffers,
+    while the bidirectional pads, which drive two pins, count as logic. The area is that of the standard
+    cells among them.
+    """
+    kit = kit_files(pdk_root)
+    cells = read_liberty([kit["stdcell"], kit["io"]] + kit["sram"])
+    netlist = Netlist(path)
+    counts = Counter(master for master, _ in netlist.instances.values())
+    unknown = sorted(master for master in counts if master not in cells or master not in macros)
+    if unknown:
+        raise ValueError(f"{path}: no Liberty or LEF for {', '.join(unknown)}")
+    left_out, logic, area = Counter(), 0, 0.0
+    for master, count in counts.items():
+        cell, macro = cells[master], macros[master]
+        functions = [text.strip() for text in cell.functions.values()]
+        repeated = re.fullmatch(r"\(?\s*(\w+)\s*\)?", functions[0]) if len(functions) == 1 else None
+        if macro.kind.startswith("BLOCK"):
+            left_out["SRAM"] += count
+        elif not cell.pins:
+            left_out["without signal pins"] += count
+        elif any(function in ("0", "1") for function in functions):
+            left_out["tie"] += count
+        elif repeated and cell.pins.get(repeated.group(1)) in ("input", "inout"):
+            left_out["buffer"] += count
+        else:
+            logic += count
+            area += count * macro.size[0] * macro.size[1] if macro.kind.startswith("CORE") else 0.0
+    return sum(counts.values()), logic, area, left_out
+
+
 def plural(number, word):
     return f"{number} {word}" if number == 1 else f"{number} {word}s"
 
@@ -96,26 +117,38 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, pad and SRAM LEF files")
     parser.add_argument("--limit", type=float, default=150.0,
-                        help="largest distance from a logic cell to an island (um)")
+                        help="reach of an island from a unit's cells (um), and with release 1.3's recipe from "
+                             "every logic cell")
     parser.add_argument("--floorplan", help="floorplan JSON whose keepout key holds the monitor keep-out")
     parser.add_argument("--keepout", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
                         help="monitor keep-out (um), instead of the floorplan's")
     parser.add_argument("--sram-halo", type=float, default=SRAM_HALO_UM,
                         help="margin kept clear around each SRAM (um)")
     parser.add_argument("--eco", help="change file whose cell lines connect spare cells, which are then in use")
+    parser.add_argument("--fix-kinds",
+                        help="change file whose spare cells give the kinds of gate counted for each unit")
+    parser.add_argument("--synth", help="synthesized netlist whose logic cells the spare cells are counted against")
+    parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     args = parser.parse_args()
     start = time.time()
     failures = []
 
-    # read the change file
-    changes = {}
-    if args.eco:
-        try:
+    # read the change files
+    changes, fix_kinds = {}, []
+    try:
+        if args.eco:
             changes, _ = read_changes(args.eco)
-        except (OSError, ChangeError) as error:
-            print(f"spare_reach: FAIL cannot read the change file: {error}")
-            return 1
-        print(f"spare_reach: {args.eco} connects {len(changes)} spare cells", flush=True)
+            print(f"spare_reach: {args.eco} connects {len(changes)} spare cells", flush=True)
+        if args.fix_kinds:
+            named = [SPARE.match(name) for name in read_changes(args.fix_kinds)[0]]
+            kinds = {role_kind(match.group(2)) for match in named if match} - {"flop"}
+            fix_kinds = [kind for kind in dict.fromkeys(map(role_kind, RECIPES["1.4"])) if kind in kinds]
+            if not fix_kinds:
+                raise ChangeError(f"{args.fix_kinds} connects no spare gate")
+            print(f"spare_reach: kinds of gate that {args.fix_kinds} uses: {' '.join(fix_kinds)}", flush=True)
+    except (OSError, ChangeError) as error:
+        print(f"spare_reach: FAIL cannot read the change file: {error}")
+        return 1
 
     # read the keep-out, the cells and the layout
     if args.keepout:
@@ -138,7 +171,7 @@ def main():
         macros, sites = read_lef(args.lef)
         print(f"spare_reach: {len(macros)} cells in {len(args.lef)} LEF files", flush=True)
         print(f"spare_reach: reading {args.layout}", flush=True)
-        layout = read_def(args.layout, macros, sites, nets_with="spare_" if args.eco else None)
+        layout = read_def(args.layout, macros, sites, nets_with="")
     except (OSError, LayoutError, ValueError, IndexError) as error:
         print(f"spare_reach: FAIL cannot read the layout: {error}")
         return 1
@@ -146,8 +179,9 @@ def main():
         print(f"spare_reach: FAIL {args.layout} has no rows, so the core area is unknown")
         return 1
     core = bounding_box(layout.rows)
-    print(f"spare_reach: {len(layout.components)} components, core {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} "
-          f"{core[3]:.2f} um from {len(layout.rows)} rows, read in {time.time() - start:.1f} s", flush=True)
+    print(f"spare_reach: {len(layout.components)} components, {layout.net_count} nets, core {core[0]:.2f} "
+          f"{core[1]:.2f} {core[2]:.2f} {core[3]:.2f} um from {len(layout.rows)} rows, read in "
+          f"{time.time() - start:.1f} s", flush=True)
 
     # sort the components by kind
     kinds = Counter()
@@ -177,27 +211,65 @@ def main():
     left_out = ", ".join(f"{count} {kind}" for kind, count in kinds.most_common() if kind not in ("logic", "spare"))
     print(f"spare_reach: left out of the logic: {left_out or 'nothing'}")
 
-    # count the spare cells by island and by cell
-    islands, unreadable = spare_islands(layout)
-    for name in unreadable:
-        failures.append(f"names: {name} starts with spare_ but is not spare_i<kkk>_<role>")
-    spares = [component for cells in islands.values() for component in cells.values()]
-    logic_area = sum(macros[c.master].size[0] * macros[c.master].size[1] for c in logic)
-    spare_area = sum(macros[c.master].size[0] * macros[c.master].size[1] for c in spares)
-    print(f"spare_reach: {len(logic)} logic cells, {logic_area:.0f} um2")
-    print(f"spare_reach: {len(islands)} islands, {len(spares)} spare cells, {spare_area:.0f} um2")
-    for master, count in sorted(Counter(c.master for c in spares).items()):
-        print(f"spare_reach:   {master:20s} {count:5d}")
+    # recognise the recipe, and count the spare cells by island and by cell
+    spares = Spares(layout)
+    islands = spares.islands
+    for name in spares.misnamed:
+        failures.append(f"names: {name} starts with spare_ but is neither spare_i<nnn>_<role> of a recipe nor a cell "
+                        "of the spare clock root")
     if not islands:
-        print("spare_reach: FAIL no spare islands (no instances named spare_i<kkk>_<role>)")
+        print("spare_reach: FAIL no spare islands (no instances named spare_i<nnn>_<role>)")
         return 1
-    print(f"spare_reach: spare share {100 * len(spares) / len(logic):.2f}% of the logic cells by count, "
+    newer = spares.release == "1.4"
+    recipe = spares.recipe
+    print(f"spare_reach: release {spares.release}'s recipe, {len(recipe)} cells an island"
+          + (f", spare clock root of {len(spares.root)} cells" if newer else ""))
+    cells_all = spares.cells()
+    area_of = {c.name: macros[c.master].size[0] * macros[c.master].size[1] for c in cells_all + logic}
+    logic_area = sum(area_of[c.name] for c in logic)
+    spare_area = sum(area_of[c.name] for c in cells_all)
+    print(f"spare_reach: {len(logic)} logic cells in the layout, {logic_area:.0f} um2")
+    print(f"spare_reach: {len(islands)} islands, {len(cells_all)} spare cells"
+          + (f" ({len(spares.root)} of them the spare clock root)" if spares.root else "") + f", {spare_area:.0f} um2")
+    for master, count in sorted(Counter(c.master for c in cells_all).items()):
+        print(f"spare_reach:   {master:20s} {count:5d}")
+    print(f"spare_reach: spare share {100 * len(cells_all) / len(logic):.2f}% of the layout's logic cells by count, "
           f"{100 * spare_area / logic_area:.2f}% by area")
+    if args.synth:
+        try:
+            synthesized, synth_logic, synth_area, synth_left = synthesis_logic(args.synth, macros, args.pdk_root)
+        except (OSError, ValueError, IndexError) as error:
+            print(f"spare_reach: FAIL cannot count the logic cells of synthesis: {error}")
+            return 1
+        if not synth_logic:
+            print(f"spare_reach: FAIL {args.synth} holds no logic cells")
+            return 1
+        left = ", ".join(f"{n} {kind}" for kind, n in synth_left.most_common())
+        print(f"spare_reach: {args.synth}: {synthesized} cells, {synth_logic} of them logic with {synth_area:.0f} um2 "
+              f"of standard cells (left out: {left})")
+        print(f"spare_reach: spare share {100 * len(cells_all) / synth_logic:.2f}% of synthesis's logic cells "
+              f"by count, {100 * spare_area / synth_area:.2f}% by area")
+    else:
+        print("spare_reach: share of synthesis's logic cells not measured (no --synth)")
+
+    # follow release 1.4's spare clock from its root gate to every spare flop
+    clock = None
+    if newer:
+        try:
+            clock = check_spare_clock(spares, Connections(layout, macros), flops_in_use(layout, macros, changes))
+        except LayoutError as error:
+            print(f"spare_reach: FAIL cannot follow the spare clock: {error}")
+            return 1
+        failures += [f"spare clock: {fault}" for fault in clock[1]]
+        gates = sum("cgate" in cells for cells in islands.values())
+        flops = sum(role_kind(role) == "flop" for cells in islands.values() for role in cells)
+        print(f"spare_reach: spare clock from spare_clock_gate to {gates} island clock gates and {flops} flops, "
+              f"{len(clock[1])} faults", flush=True)
 
     # find the spare cells in use, and check their pins and every other spare pin against the change file
     used = set()
     if args.eco:
-        _, _, connected, _, faults = check_spares(layout, macros, islands, changes)
+        _, _, connected, _, faults = check_spares(layout, macros, spares, changes, clock=clock)
         failures += faults
         used = set(changes) | connected
         print(f"spare_reach: {len(changes)} spare cells in use by the change file, {len(connected)} more connected "
@@ -212,10 +284,10 @@ def main():
         cells = islands[number]
         label = f"island {number:03d}"
         problems = []
-        missing = [role for role in RECIPE if role not in cells]
+        missing = [role for role in recipe if role not in cells]
         if missing:
             problems.append(f"no {', '.join(missing)}")
-        wrong = [f"{role} is {cells[role].master}, not {cell}" for role, cell in RECIPE.items()
+        wrong = [f"{role} is {cells[role].master}, not {cell}" for role, cell in recipe.items()
                  if role in cells and cells[role].master != cell]
         problems += wrong
         unfixed = sorted(role for role, c in cells.items() if c.status != "FIXED")
@@ -237,13 +309,18 @@ def main():
             failures.append(f"{label}: {problem}")
         clean += not problems
         boxes.append(bounding_box(cell_boxes.values()))
+
+        # count the free and used cells by kind, leaving out the ties and the clock gate
         held[number] = {"free": Counter(), "used": Counter()}
-        for component in cells.values():
-            held[number]["used" if component.name in used else "free"][macros[component.master].role()] += 1
-    extra = Counter(role for cells in islands.values() for role in cells if role not in RECIPE)
-    if extra:
-        print(f"spare_reach: roles beyond the recipe: {', '.join(f'{role} in {n}' for role, n in sorted(extra.items()))}")
-    print(f"spare_reach: {clean} of {len(islands)} islands hold the recipe of {len(RECIPE)} cells, FIXED, "
+        for role, component in cells.items():
+            kind = macros[component.master].role()
+            if kind in ("tie", "clock gate"):
+                continue
+            counter = held[number]["used" if component.name in used else "free"]
+            counter[kind] += 1
+            if kind == "gate":
+                counter[role_kind(role)] += 1
+    print(f"spare_reach: {clean} of {len(islands)} islands hold the recipe of {len(recipe)} cells, FIXED, "
           f"clear of the SRAM halos ({args.sram_halo:g} um) and the keep-out, inside the core", flush=True)
     island_boxes = numpy.array(boxes)
 
@@ -251,25 +328,34 @@ def main():
     points = numpy.array([centre(c.box(macros[c.master])) for c in logic])
     nearest = numpy.empty(len(logic))
     nearest_island = numpy.empty(len(logic), dtype=int)
-    kinds_free = {role: numpy.array([role in islands[n] and islands[n][role].name not in used for n in numbers])
-                  for role in RECIPE if not role.startswith("tie")}
-    nearest_free = {role: numpy.full(len(logic), numpy.inf) for role in kinds_free}
+    kind_roles = {}
+    for role in sorted(recipe, key=lambda role: role_kind(role) == "flop"):
+        if not role.startswith("tie") and role != "cgate":
+            kind_roles.setdefault(role_kind(role), []).append(role)
+    kinds_free = {kind: numpy.array([any(role in islands[n] and islands[n][role].name not in used for role in roles)
+                                     for n in numbers]) for kind, roles in kind_roles.items()}
+    nearest_free = {kind: numpy.full(len(logic), numpy.inf) for kind in kinds_free}
     for first in range(0, len(logic), CHUNK):
         block = distances(points[first:first + CHUNK], island_boxes)
         nearest[first:first + CHUNK] = block.min(axis=1)
         nearest_island[first:first + CHUNK] = block.argmin(axis=1)
-        for role, free in kinds_free.items():
+        for kind, free in kinds_free.items():
             if free.any():
-                nearest_free[role][first:first + CHUNK] = block[:, free].min(axis=1)
+                nearest_free[kind][first:first + CHUNK] = block[:, free].min(axis=1)
     worst = int(nearest.argmax())
     beyond = numpy.flatnonzero(nearest > args.limit)
     print(f"spare_reach: distances measured in {time.time() - start:.1f} s", flush=True)
-    bands = [0.0, 50.0, 100.0, args.limit]
+
+    # report the distances, and judge them under release 1.3's recipe
+    top = BAND_UM * max(1, int(numpy.ceil(max(nearest[worst], args.limit) / BAND_UM)))
+    edges = numpy.arange(BAND_UM, top + BAND_UM / 2, BAND_UM)
     counts = [int((nearest <= 0.0).sum())]
-    counts += [int(((nearest > low) & (nearest <= high)).sum()) for low, high in zip(bands, bands[1:])]
-    print(f"spare_reach: logic cells by distance: {counts[0]} inside an island box, " +
-          ", ".join(f"{n} up to {high:g} um" for n, high in zip(counts[1:], bands[1:])) +
-          f", {len(beyond)} beyond")
+    counts += [int(((nearest > high - BAND_UM) & (nearest <= high) & (nearest > 0.0)).sum()) for high in edges]
+    print(f"spare_reach: logic cells by distance to the nearest island: {counts[0]} inside an island box, "
+          + ", ".join(f"{n} up to {high:g} um" for n, high in zip(counts[1:], edges))
+          + f"; {len(beyond)} beyond {args.limit:g} um")
+    print(f"spare_reach: median {numpy.median(nearest):.1f} um, 90% within {numpy.percentile(nearest, 90):.1f} um, "
+          f"99% within {numpy.percentile(nearest, 99):.1f} um")
     cell = logic[worst]
     print(f"spare_reach: worst {nearest[worst]:.1f} um, {cell.name} ({cell.master}) at {points[worst][0]:.1f} "
           f"{points[worst][1]:.1f} um, nearest island {numbers[nearest_island[worst]]:03d}")
@@ -278,17 +364,22 @@ def main():
         for index in order[:10]:
             print(f"spare_reach:   {nearest[index]:7.1f} um  {logic[index].name} ({logic[index].master}) at "
                   f"{points[index][0]:.1f} {points[index][1]:.1f} um")
-        failures.append(f"reach: {plural(len(beyond), 'logic cell')} farther than {args.limit:g} um from every island, "
-                        f"worst {nearest[worst]:.1f} um at {cell.name}")
+        text = (f"reach: {plural(len(beyond), 'logic cell')} farther than {args.limit:g} um from every island, "
+                f"worst {nearest[worst]:.1f} um at {cell.name}")
+        if newer:
+            print(f"spare_reach: {text} (reported, not judged: release 1.4's islands are sited near the units and "
+                  "spread over the rest of the logic)")
+        else:
+            failures.append(text)
 
     # report the nearest island with a free cell of each kind
     print("spare_reach: nearest island with a free cell of each kind, worst over the logic cells:")
-    for role, distance in nearest_free.items():
-        if not kinds_free[role].any():
-            print(f"spare_reach:   {role:10s} no island has one free")
+    for kind, distance in nearest_free.items():
+        if not kinds_free[kind].any():
+            print(f"spare_reach:   {kind:10s} no island has one free")
             continue
         far = int((distance > args.limit).sum())
-        print(f"spare_reach:   {role:10s} {int(kinds_free[role].sum()):4d} islands  worst {distance.max():6.1f} um  "
+        print(f"spare_reach:   {kind:10s} {int(kinds_free[kind].sum()):4d} islands  worst {distance.max():6.1f} um  "
               f"{far} logic cells beyond {args.limit:g} um")
 
     # find the islands within reach of each unit, and their free and used gates and flops
@@ -304,11 +395,14 @@ def main():
         free = sum((held[n]["free"] for n in within), Counter())
         taken = sum((held[n]["used"] for n in within), Counter())
         in_use = sorted(c.name for n in within for c in islands[n].values() if c.name in used)
-        table.append((unit, len(members), len(within), free["gate"], taken["gate"], free["flop"], taken["flop"]))
+        table.append((unit, len(members), len(within), [free[kind] for kind in fix_kinds], free["gate"],
+                      taken["gate"], free["flop"], taken["flop"]))
         text = (f"{label}, {plural(len(members), 'cell')}): {plural(len(within), 'island')} in reach, "
                 f"{free['gate']} free gates and {free['flop']} free flops against {FIX_GATES} and {FIX_FLOPS}")
         if in_use:
             text += f", {len(in_use)} in use"
+        if fix_kinds:
+            text += f"; free by kind {', '.join(f'{kind} {free[kind]}' for kind in fix_kinds)}"
         if free["gate"] >= FIX_GATES and free["flop"] >= FIX_FLOPS:
             print(f"spare_reach: PASS {text}; islands {' '.join(f'{n:03d}' for n in within)}")
         else:
@@ -316,10 +410,13 @@ def main():
         if in_use:
             print(f"spare_reach:   in use near {unit}: {' '.join(in_use)}")
     if table:
-        print(f"spare_reach: {'unit':15s} {'cells':>5s} {'islands':>7s} {'gates free':>10s} {'used':>4s} "
-              f"{'flops free':>10s} {'used':>4s}")
-        for unit, cells, near, gates, gates_used, flops, flops_used in table:
-            print(f"spare_reach: {unit:15s} {cells:5d} {near:7d} {gates:10d} {gates_used:4d} {flops:10d} {flops_used:4d}")
+        print(f"spare_reach: free spares within {args.limit:g} um of each unit's cells")
+        print(f"spare_reach: {'unit':15s} {'cells':>5s} {'islands':>7s} "
+              + "".join(f"{kind:>7s}" for kind in fix_kinds)
+              + f" {'gates free':>10s} {'used':>4s} {'flops free':>10s} {'used':>4s}")
+        for unit, cells, near, by_kind, gates, gates_used, flops, flops_used in table:
+            print(f"spare_reach: {unit:15s} {cells:5d} {near:7d} " + "".join(f"{n:7d}" for n in by_kind)
+                  + f" {gates:10d} {gates_used:4d} {flops:10d} {flops_used:4d}")
 
     print(f"spare_reach: {time.time() - start:.1f} s")
     for failure in failures:
@@ -327,10 +424,14 @@ def main():
     if failures:
         print(f"spare_reach: FAIL ({len(failures)} faults)")
         return 1
-    print(f"spare_reach: PASS {len(islands)} islands, every logic cell within {args.limit:g} um "
-          f"(worst {nearest[worst]:.1f} um), every unit within reach of its fix")
+    if newer:
+        print(f"spare_reach: PASS {len(islands)} islands of release 1.4's recipe, spare clock wired from the core "
+              f"clock root to every spare flop, every unit within reach of its fix; worst logic cell "
+              f"{nearest[worst]:.1f} um from an island (reported)")
+    else:
+        print(f"spare_reach: PASS {len(islands)} islands, every logic cell within {args.limit:g} um "
+              f"(worst {nearest[worst]:.1f} um), every unit within reach of its fix")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -10,10 +10,12 @@ import time
 from collections import Counter, namedtuple
 from pathlib import Path
 
-from layout import LayoutError, SPARE, bounding_box, read_def, read_lef, spare_islands, unescape
+from layout import (CLOCK_ROOT, Connections, LayoutError, SPARE, Spares, bounding_box, read_def, read_lef,
+                    role_kind, unescape)
 
 TIE_NET = re.compile(r"spare_i(\d{3})_(lo|hi)\d*$")
-ROLE_ORDER = {"flop": 0, "gate": 1, "tie": 2}
+ROLE_ORDER = {"flop": 0, "clock gate": 1, "gate": 2, "tie": 3}
+CORE_CLOCK = "core_clk"
 
 CHANGE_CELL = re.compile(r"cell\s+(\S+)\s+([^;]*?)\s*;\s*(.*)$")
 CHANGE_PIN = re.compile(r"pin\s+(\S+)/([^\s/]+)\s+(\S+)\s+(\S+)\s*;\s*(.*)$")
@@ -69,14 +71,160 @@ def tie_level(role):
     return match.group(1) if match else None
 
 
-def check_spares(layout, macros, islands, changes=None, moves=()):
-    """Check every spare pin against its tie, its clock net or the change file
+def pin_name(pin):
+    return f"{pin[0]}/{pin[1]}" if pin else "no single driver"
 
-    Returns the text of each spare cell's pins by name, each spare flop's clock net, the unlisted
-    spare cells with a pin off its tie, the pin moves whose nets were not read, and the faults.
+
+def counted(number, word):
+    return f"{number} {word}" if number == 1 else f"{number} {word}s"
+
+
+def path_text(passed, inverters):
+    parts = [counted(n, word) for n, word in ((len(passed) - inverters, "buffer"), (inverters, "inverter")) if n]
+    return f"through {' and '.join(parts)}" if parts else "directly"
+
+
+def check_spare_clock(spares, connections, flops_in_use=()):
+    """Check release 1.4's spare clock from the core clock root to every spare flop
+
+    Each clock pin must lead back through buffers and an even number of inverters alone: the spare clock
+    gate's to the core clock pad, each island clock gate's to the spare clock gate, and each spare flop's
+    to its own island's clock gate. Returns a text for each pin of the clock gates, the spare flops'
+    clock pins and the root's tie cells, by (instance, pin), and the faults.
+    """
+    texts, failures = {}, []
+    net_of = connections.net_of
+    in_use = set(flops_in_use)
+
+    def clock_pin(owner, wanted, label):
+        """Describe a clock pin and check the driver that it leads back to"""
+        net = net_of.get((owner, "CLK"))
+        source, inverters, passed = connections.source(net) if net else (None, 0, [])
+        texts[(owner, "CLK")] = f"{net or 'floating'} (from {pin_name(source)} {path_text(passed, inverters)})"
+        if net is None:
+            failures.append(f"{owner}/CLK: floating")
+        elif source is None or not wanted(source):
+            back = f"leads back to {pin_name(source)}" if source else "leads back to a net without a single driver"
+            failures.append(f"{owner}/CLK: on {net}, which {back} through buffers and inverters, not to {label}")
+        elif inverters % 2:
+            failures.append(f"{owner}/CLK: {label} reaches it through {counted(inverters, 'inverter')}")
+
+    def enable_pin(owner, pin, ties, island, running):
+        """Check that an enable sits on its low tie, or on the high one while a flop that it clocks is in use"""
+        net = net_of.get((owner, pin))
+        drivers = connections.drivers.get(net, [])
+        texts[(owner, pin)] = f"{net or 'floating'} ({' '.join(d[0] for d in drivers) or 'no driver'})"
+        levels = {(ties["lo"], "L_LO"): "lo"}
+        if pin == "GATE":
+            levels[(ties["hi"], "L_HI")] = "hi"
+        level = levels.get(drivers[0]) if len(drivers) == 1 else None
+        if level is None:
+            failures.append(f"{owner}/{pin}: on {net or 'nothing'}, which {ties['lo']} does not drive")
+        elif level == "hi" and not running:
+            failures.append(f"{owner}/{pin}: on {net}, so the clock runs, but no flop of {island} is in use")
+        elif level == "lo" and running and pin == "GATE":
+            failures.append(f"{owner}/{pin}: on {net}, so the clock is stopped, but a flop of {island} is in use")
+
+    def clock_output(owner, label, allowed, sinks_wanted):
+        """Describe a clock gate's output and check every pin that its tree reaches"""
+        net = net_of.get((owner, "GCLK"))
+        sinks = connections.sinks(net) if net else []
+        texts[(owner, "GCLK")] = f"{net or 'open'}, {counted(len(sinks), 'clock pin')}"
+        strangers = [pin_name(pin) for pin, _ in sinks if pin not in allowed]
+        if strangers:
+            failures.append(f"{owner}/GCLK: {label} reaches {counted(len(strangers), 'pin')} beyond {sinks_wanted}, "
+                            f"first {strangers[0]}")
+
+    # check the root's cells
+    for name, cell in CLOCK_ROOT.items():
+        component = spares.root.get(name)
+        if component is None:
+            failures.append(f"spare clock: no {name} ({cell})")
+        elif component.master != cell:
+            failures.append(f"{name}: is {component.master}, not {cell}")
+    root = "spare_clock_gate" if "spare_clock_gate" in spares.root else None
+    flop_island = {c.name: number for number, cells in spares.islands.items()
+                   for role, c in cells.items() if role_kind(role) == "flop"}
+    gate_island = {cells["cgate"].name: number for number, cells in spares.islands.items() if "cgate" in cells}
+
+    # check the root gate, whose clock must come from the core clock pad
+    if root:
+        if CORE_CLOCK not in connections.drivers:
+            failures.append(f"{root}/CLK: the layout has no net {CORE_CLOCK}, so the core clock root is unknown")
+        pads = {owner for owner, _ in connections.drivers.get(CORE_CLOCK, []) + connections.loads.get(CORE_CLOCK, [])}
+        clock_pin(root, lambda source: source[0] in pads, f"the core clock pad on {CORE_CLOCK}")
+        for pin in ("GATE", "SCE"):
+            enable_pin(root, pin, {"lo": "spare_clock_tielo", "hi": "spare_clock_tiehi"}, "any island", bool(in_use))
+        clock_output(root, "the spare clock", {(name, "CLK") for name in gate_island}, "the islands' clock gates")
+
+    # check the root's tie nets
+    for tie, pin, level, allowed in (("spare_clock_tielo", "L_LO", "spare_clock_lo", {"GATE", "SCE"}),
+                                     ("spare_clock_tiehi", "L_HI", "spare_clock_hi", {"GATE"})):
+        if tie not in spares.root:
+            continue
+        net = net_of.get((tie, pin))
+        if net != level:
+            failures.append(f"{tie}/{pin}: drives {net or 'nothing'}, not {level}")
+            texts[(tie, pin)] = net or "open"
+            continue
+        drivers = connections.drivers.get(net, [])
+        loads = connections.loads.get(net, [])
+        texts[(tie, pin)] = f"{net}, {counted(len(loads), 'load')}"
+        if len(drivers) != 1:
+            failures.append(f"net {net}: driven by {' '.join(pin_name(d) for d in drivers)}, not by {tie} alone")
+        strangers = [pin_name(load) for load in loads if load[0] != "spare_clock_gate" or load[1] not in allowed]
+        if strangers:
+            failures.append(f"net {net}: reaches {counted(len(strangers), 'pin')} beyond the "
+                            f"{' and '.join(sorted(allowed))} of spare_clock_gate, first {strangers[0]}")
+
+    # check each island's clock gate and what its clock reaches
+    for number, cells in sorted(spares.islands.items()):
+        gate = cells.get("cgate")
+        if gate is None:
+            continue
+        island = f"island {number:03d}"
+        clock_pin(gate.name, lambda source: source == ("spare_clock_gate", "GCLK"), "spare_clock_gate/GCLK")
+        ties = {level: f"spare_i{number:03d}_tie{level}" for level in ("lo", "hi")}
+        running = any(flop_island.get(name) == number for name in in_use)
+        for pin in ("GATE", "SCE"):
+            enable_pin(gate.name, pin, ties, island, running)
+        clock_output(gate.name, f"the clock of {island}", {(name, "CLK") for name in flop_island}, "the spare flops")
+
+    # check that each flop's clock comes from its own island's clock gate
+    for name, number in sorted(flop_island.items()):
+        gate = spares.islands[number].get("cgate")
+        if gate is None:
+            texts[(name, "CLK")] = net_of.get((name, "CLK"), "floating")
+            failures.append(f"{name}/CLK: island {number:03d} has no clock gate")
+            continue
+        clock_pin(name, lambda source, gate=gate: source == (gate.name, "GCLK"), f"{gate.name}/GCLK")
+    return texts, failures
+
+
+def flops_in_use(layout, macros, changes):
+    return [name for name in changes if name in layout.components
+            and macros[layout.components[name].master].role() == "flop"]
+
+
+def check_spares(layout, macros, spares, changes=None, moves=(), clock=None):
+    """Check every spare pin against its tie, its clock or the change file
+
+    With release 1.4's recipe the spare clock is checked too, unless clock brings the texts and faults of
+    a check already made, whose faults the caller then keeps. Returns the text of each spare cell's pins
+    by name, each spare flop's clock net, the unlisted spare cells with a pin off its tie, the pin moves
+    whose new nets are not in the layout, and the faults.
     """
     changes = changes or {}
     failures = []
+    islands = spares.islands
+
+    # follow release 1.4's spare clock, whose pins the checks below then leave alone
+    clock_texts = {}
+    if spares.release == "1.4":
+        if clock is None:
+            clock = check_spare_clock(spares, Connections(layout, macros), flops_in_use(layout, macros, changes))
+            failures += clock[1]
+        clock_texts = clock[0]
 
     # find the net on each spare pin
     nets_on = {}
@@ -170,7 +318,11 @@ def check_spares(layout, macros, islands, changes=None, moves=()):
                         pins.append(f"{pin} {net.name} ({driver_of(net)})")
                     continue
 
-                if way == "OUTPUT" and kind == "tie":
+                if (component.name, pin) in clock_texts:
+                    if pin == "CLK" and kind == "flop" and net is not None:
+                        clock_of[component.name] = net.name
+                    pins.append(f"{pin} {clock_texts[(component.name, pin)]}")
+                elif way == "OUTPUT" and kind == "tie":
                     if net is None:
                         pins.append(f"{pin} open")
                         continue
@@ -218,6 +370,12 @@ def check_spares(layout, macros, islands, changes=None, moves=()):
                 connected.add(component.name)
             failures += faults
             pins_of[component.name] = pins
+
+    # describe the spare clock root, which the clock check has checked
+    for name, component in sorted(spares.root.items()):
+        pins_of[name] = [f"{pin} {clock_texts.get((name, pin), 'open' if way == 'OUTPUT' else 'floating')}"
+                         for pin, (way, pin_use) in sorted(macros[component.master].pins.items())
+                         if pin_use not in ("POWER", "GROUND")]
 
     # check the moved pins of the design on the nets that were read
     unread = []
@@ -269,33 +427,43 @@ def main():
             return 1
         print(f"spare_report: {args.eco} connects {len(changes)} spare cells and moves {len(moves)} pins", flush=True)
 
-    # read the cells and the layout with every net that touches a spare cell
+    # read the cells and the layout with its nets
     try:
         macros, sites = read_lef(args.lef)
         print(f"spare_report: reading {args.layout}", flush=True)
-        layout = read_def(args.layout, macros, sites, nets_with="spare_")
+        layout = read_def(args.layout, macros, sites, nets_with="")
     except (OSError, LayoutError, ValueError, IndexError) as error:
         print(f"spare_report: FAIL cannot read the layout: {error}")
         return 1
+    touching = sum(1 for net in layout.nets.values() if any(owner.startswith("spare_") for owner, _ in net.pins))
     print(f"spare_report: {len(layout.components)} components and {layout.net_count} nets read in "
-          f"{time.time() - start:.1f} s, {len(layout.nets)} nets touch spare cells", flush=True)
-    islands, unreadable = spare_islands(layout)
-    failures = [f"{name} starts with spare_ but is not spare_i<kkk>_<role>" for name in unreadable]
+          f"{time.time() - start:.1f} s, {touching} nets touch spare cells", flush=True)
+    spares = Spares(layout)
+    islands = spares.islands
+    failures = [f"{name} starts with spare_ but is neither spare_i<nnn>_<role> of a recipe nor a cell of the spare "
+                "clock root" for name in spares.misnamed]
     if not islands:
-        print("spare_report: FAIL no spare islands (no instances named spare_i<kkk>_<role>)")
+        print("spare_report: FAIL no spare islands (no instances named spare_i<nnn>_<role>)")
         return 1
+    print(f"spare_report: release {spares.release}'s recipe of {len(spares.recipe)} cells an island"
+          + (f", and {len(spares.root)} cells of the spare clock root" if spares.release == "1.4" else ""), flush=True)
 
     # check every spare pin
-    pins_of, clock_of, connected, unread, faults = check_spares(layout, macros, islands, changes, moves)
+    try:
+        pins_of, clock_of, connected, unread, faults = check_spares(layout, macros, spares, changes, moves)
+    except LayoutError as error:
+        print(f"spare_report: FAIL cannot follow the spare clock: {error}")
+        return 1
     failures += faults
-    spares = sum(len(cells) for cells in islands.values())
-    print(f"spare_report: {len(islands)} islands, {spares} spare cells, flops on {len(set(clock_of.values()))} clock nets")
+    total = len(spares.cells())
+    print(f"spare_report: {len(islands)} islands, {total} spare cells, "
+          f"flops on {len(set(clock_of.values()))} clock nets")
     if args.eco:
         print(f"spare_report: {len(changes)} spare cells in use by the change file, "
-              f"{len(moves) - len(unread)} of {len(moves)} moved pins checked on nets of spare cells")
+              f"{len(moves) - len(unread)} of {len(moves)} moved pins checked")
         for move in unread:
-            print(f"spare_report: not checked: {move.owner}/{move.pin} to {move.new} (line {move.line}), "
-                  f"whose nets reach no spare cell")
+            failures.append(f"{move.owner}/{move.pin}: the change file (line {move.line}) moves it to {move.new}, "
+                            "which is not a net of the layout")
 
     if failures:
         for failure in failures:
@@ -304,6 +472,7 @@ def main():
         return 1
 
     # gather the cells, the islands and the cells in use
+    newer = spares.release == "1.4"
     rows, summary, used = [], [], []
     free = Counter()
     for number in sorted(islands):
@@ -317,17 +486,22 @@ def main():
                 mark = "in use"
                 used.append([component.name, component.master, f"{number:03d}",
                              "; ".join(f"{pin} ``{net}``" for pin, net in use.pins.items()), f"``{use.signal}``"])
+            elif kind in ("tie", "clock gate"):
+                mark = "tie" if kind == "tie" else "clock"
             else:
-                mark = "tie" if kind == "tie" else "free"
-                free[kind] += kind != "tie"
+                mark = "free"
+                free[kind] += 1
             rows.append([component.name, component.master, f"{number:03d}", mark, f"{component.x:.2f}",
                          f"{component.y:.2f}", component.orient, "; ".join(pins_of[component.name])])
         box = bounding_box(c.box(macros[c.master]) for c in cells.values())
         kinds = Counter(macros[c.master].role() for c in cells.values())
         clocks = sorted({clock_of[c.name] for c in cells.values() if c.name in clock_of})
         summary.append([f"{number:03d}", f"{(box[0] + box[2]) / 2:.1f}", f"{(box[1] + box[3]) / 2:.1f}",
-                        str(len(cells)), str(kinds["gate"]), str(kinds["flop"]), str(kinds["tie"]),
-                        " ".join(clocks) or "none"])
+                        str(len(cells)), str(kinds["gate"]), str(kinds["flop"])]
+                       + ([str(kinds["clock gate"])] if newer else [])
+                       + [str(kinds["tie"]), " ".join(clocks) or "none"])
+    root_rows = [[name, c.master, f"{c.x:.2f}", f"{c.y:.2f}", c.orient, "; ".join(pins_of[name])]
+                 for name, c in sorted(spares.root.items())]
     in_use = Counter(macros[layout.components[name].master].role() for name in changes)
 
     # write the report
@@ -337,17 +511,23 @@ def main():
         origin += f" and {args.eco} (sha256 {digest(args.eco)[:16]})"
     lines = [f".. Generated by scripts/spare_report.py from {origin}. Run make spare-report to rewrite it.", "",
              "===========", "Spare cells", "===========", ""]
-    if args.eco:
-        intro = (f"The layout holds {len(islands)} islands of spare cells, {spares} cells in all. The change file "
-                 f"``{args.eco}`` uses {len(changes)} of them, which are listed under Spares in use with the net on "
-                 "each pin that it connects. Each other input of an island's gates and flops is tied to the island's own "
-                 "tie cells, each flop is clocked by a clock net of the design, and each other output is open. "
-                 "Locations are the placement origins of the DEF, in um.")
+    other = "other " if args.eco else ""
+    if newer:
+        intro = (f"The layout holds {len(islands)} islands of spare cells and the {len(spares.root)} cells of the "
+                 f"spare clock root, {total} cells in all.")
     else:
-        intro = (f"The layout holds {len(islands)} islands of spare cells, {spares} cells in all. Each input "
-                 "of an island's gates and flops is tied to the island's own tie cells, each flop is clocked "
-                 "by a clock net of the design, and each output is open. Locations are the placement "
-                 "origins of the DEF, in um.")
+        intro = f"The layout holds {len(islands)} islands of spare cells, {total} cells in all."
+    if args.eco:
+        intro += (f" The change file ``{args.eco}`` uses {len(changes)} of them, which are listed under Spares in use "
+                  "with the net on each pin that it connects.")
+    intro += f" Each {other}input of an island's gates and flops is tied to the island's own tie cells"
+    if newer:
+        intro += (f", and each {other}output is open. Each flop is clocked by its island's clock gate, which the spare "
+                  "clock gate at the core clock root feeds through the clock tree. Both gates hold their enables on "
+                  "ties, so the spare clock is stopped until a fix moves the enables that it needs to their high ties.")
+    else:
+        intro += f", each flop is clocked by a clock net of the design, and each {other}output is open."
+    intro += " Locations are the placement origins of the DEF, in um."
     lines += textwrap.wrap(intro, 105)
     lines += ["", "Cells in use and free", "=====================", ""]
     lines += simple_table(["Kind", "Cells", "In use", "Free"],
@@ -360,16 +540,21 @@ def main():
                                "names for the cell's output.", 105)
         lines += [""] + simple_table(["Instance", "Cell", "Island", "Pins", "RTL signal"], used)
     lines += ["", "Islands", "=======", ""]
-    lines += simple_table(["Island", "Centre x", "Centre y", "Cells", "Gates", "Flops", "Ties", "Clock nets"], summary)
+    lines += simple_table(["Island", "Centre x", "Centre y", "Cells", "Gates", "Flops"]
+                          + (["Clock gates"] if newer else []) + ["Ties", "Clock nets"], summary)
+    if newer:
+        lines += ["", "Spare clock root", "================", ""]
+        lines += simple_table(["Instance", "Cell", "x", "y", "Orientation", "Pins"], root_rows)
     lines += ["", "Cells", "=====", ""]
     lines += simple_table(["Instance", "Cell", "Island", "Use", "x", "y", "Orientation", "Pins"], rows)
     Path(args.out).write_text("\n".join(lines) + "\n")
+    clocking = "its island's clock gate" if newer else "a clock net"
     if args.eco:
         print(f"spare_report: PASS {len(changes)} spare cells in use as the change file gives, every other spare "
-              f"input is on its island's tie or a clock net, every other output is open; {free['gate']} gates and "
+              f"input is on its island's tie or {clocking}, every other output is open; {free['gate']} gates and "
               f"{free['flop']} flops free; wrote {args.out} in {time.time() - start:.1f} s")
     else:
-        print(f"spare_report: PASS every spare input is on its island's tie or a clock net, every output is open; "
+        print(f"spare_report: PASS every spare input is on its island's tie or {clocking}, every output is open; "
               f"wrote {args.out} in {time.time() - start:.1f} s")
     return 0
 
