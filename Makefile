@@ -475,8 +475,9 @@ SPARE_ECO ?= $(METAL_ECO_FILE)
 SPARE_SYNTH ?= $(if $(filter metal,$(LAYOUT)),$(BASE_BUILD),$(BUILD))/synth/$(TOP).v
 SPARE_REACH = $(PYTHON) scripts/spare_reach.py --lef $(LEF_FILES) --fix-kinds $(METAL_ECO_FILE)
 SPARE_REPORT = $(PYTHON) scripts/spare_report.py --lef $(LEF_FILES)
+SPARE_CASE_1_4 = $(PYTHON) tests/cases/spare_islands_1_4.py
 
-.PHONY: spare-reach spare-report spare-reach-bad spare-report-bad
+.PHONY: spare-reach spare-report spare-reach-bad spare-report-bad spare-case-1.4
 
 spare-reach: $(BUILD)/final.def
 	$(SPARE_REACH) --def $(BUILD)/final.def --floorplan $(BUILD)/floorplan/floorplan.json --limit $(SPARE_REACH_UM) \
@@ -485,9 +486,17 @@ spare-reach: $(BUILD)/final.def
 spare-report: $(BUILD)/final.def
 	$(SPARE_REPORT) --def $(BUILD)/final.def $(if $(SPARE_ECO),--eco $(SPARE_ECO)) --out doc/spare_cells.rst
 
-# Both checks must fail on the case's islands, each for every fault that the case was written for.
-spare-reach-bad:
+# The case of release 1.4's recipe must match its script, and both checks must pass on the case without
+# its faults.
+spare-case-1.4:
 	@mkdir -p $(CHECK_WORK)
+	@$(SPARE_CASE_1_4) --out $(CHECK_WORK)/spare_islands_1_4.def
+	@cmp $(CHECK_WORK)/spare_islands_1_4.def tests/cases/spare_islands_1_4.def || \
+	  { echo "spare-case-1.4: tests/cases/spare_islands_1_4.def differs from what its script writes"; exit 1; }
+	@$(SPARE_CASE_1_4) --clean --out $(CHECK_WORK)/spare_islands_1_4_clean.def
+
+# Both checks must fail on the cases' islands, each for every fault that the case was written for.
+spare-reach-bad: spare-case-1.4
 	@$(call expect_failure,$(SPARE_REACH) --def tests/cases/spare_islands.def \
 	  --floorplan tests/cases/spare_islands_floorplan.json --limit 150,spare_reach_bad,\
 	  'FAIL names: spare_i7_inv' 'FAIL island 004: no tiehi' 'FAIL island 005: .* SRAM halo' \
@@ -501,9 +510,26 @@ spare-reach-bad:
 	  'FAIL spare_i003_buf_weak/X: output connected' \
 	  'PASS unit line_monitor .* 39 free gates and 8 free flops against 20 and 8. 5 in use; free by kind inv 4. nor2 4. and2 3' \
 	  'nand2 *3 islands')
+	@$(call expect_failure,$(SPARE_REACH) --def tests/cases/spare_islands_1_4.def \
+	  --floorplan tests/cases/spare_islands_floorplan.json --limit 150,spare_reach_1_4_bad,\
+	  'release 1.4.s recipe' 'FAIL names: spare_clock_buf' 'FAIL names: spare_i008_flop4' 'FAIL island 002: no cgate' \
+	  'FAIL spare clock: spare_i002_flop0/CLK: island 002 has no clock gate' \
+	  'FAIL spare clock: spare_i003_flop2/CLK: .* leads back to spare_i000_cgate/GCLK .* not to spare_i003_cgate/GCLK' \
+	  'FAIL spare clock: spare_i004_cgate/GATE: on u_core.u_host_engine.token_next' \
+	  'FAIL spare clock: spare_i005_cgate/CLK: .* leads back to u_pad_south_core_clk.u_cell/p2c' \
+	  'FAIL spare clock: spare_i006_cgate/CLK: .* through 1 inverter' \
+	  'FAIL spare clock: spare_i007_cgate/GCLK: .* u_core.u_device_engine.retry_count/CLK' \
+	  'FAIL spare clock: spare_clock_gate/GATE: on spare_clock_hi' \
+	  'FAIL unit spi_registers .* 18 free gates and 4 free flops' 'PASS unit device_engine .* 36 free gates and 8 free flops' \
+	  'reach: 1 logic cell farther than 150 um .*reported')
+	@! grep 'FAIL \(spare clock: \)\?spare_i00[01]_\|FAIL island 00[01]\|FAIL reach' $(CHECK_WORK)/spare_reach_1_4_bad.log || \
+	  { echo "spare_reach_1_4_bad: islands 000 or 001 or the reach of every logic cell failed"; exit 1; }
+	@$(SPARE_REACH) --def $(CHECK_WORK)/spare_islands_1_4_clean.def --floorplan tests/cases/spare_islands_floorplan.json \
+	  --limit 150 > $(CHECK_WORK)/spare_reach_1_4_clean.log 2>&1 || \
+	  { tail -20 $(CHECK_WORK)/spare_reach_1_4_clean.log; echo "spare_reach_1_4_clean: the check failed on the case without its faults"; exit 1; }
+	@echo "spare_reach_1_4_clean: the check passed on the case without its faults"
 
-spare-report-bad:
-	@mkdir -p $(CHECK_WORK)
+spare-report-bad: spare-case-1.4
 	@$(call expect_failure,$(SPARE_REPORT) --def tests/cases/spare_islands.def --out $(CHECK_WORK)/spare_cells_bad.rst,\
 	  spare_report_bad,'FAIL net spare_i004_hi: driven by nothing' 'FAIL spare_i001_nand2/B: floating' \
 	  'FAIL spare_i002_and2/A: on u_core.u_host_engine.token_next' 'FAIL spare_i002_inv/Y: output connected' \
@@ -516,6 +542,21 @@ spare-report-bad:
 	  'FAIL spare_i003_buf_weak/X: output connected')
 	@! grep 'FAIL .*spare_i000_\|FAIL .*match_index' $(CHECK_WORK)/spare_report_use_bad.log || \
 	  { echo "spare_report_use_bad: island 000 or the moved pin failed, though the case connects them as the change file gives"; exit 1; }
+	@$(call expect_failure,$(SPARE_REPORT) --def tests/cases/spare_islands_1_4.def --out $(CHECK_WORK)/spare_cells_1_4_bad.rst,\
+	  spare_report_1_4_bad,'FAIL spare_clock_buf starts with spare_' 'FAIL spare_i008_flop4 starts with spare_' \
+	  'FAIL spare_i002_flop3/CLK: island 002 has no clock gate' \
+	  'FAIL spare_i003_flop2/CLK: .* leads back to spare_i000_cgate/GCLK .* not to spare_i003_cgate/GCLK' \
+	  'FAIL spare_i004_cgate/GATE: on u_core.u_host_engine.token_next' 'FAIL spare_i005_cgate/CLK: .* u_pad_south_core_clk' \
+	  'FAIL spare_i006_cgate/CLK: .* through 1 inverter' 'FAIL spare_i007_cgate/GCLK: .*retry_count/CLK' \
+	  'FAIL spare_clock_gate/GATE: on spare_clock_hi')
+	@! grep 'FAIL spare_i00[01]_' $(CHECK_WORK)/spare_report_1_4_bad.log || \
+	  { echo "spare_report_1_4_bad: island 000 or 001 failed, though the case wires them as the recipe says"; exit 1; }
+	@$(SPARE_REPORT) --def $(CHECK_WORK)/spare_islands_1_4_clean.def --out $(CHECK_WORK)/spare_cells_1_4_clean.rst \
+	  > $(CHECK_WORK)/spare_report_1_4_clean.log 2>&1 || \
+	  { tail -20 $(CHECK_WORK)/spare_report_1_4_clean.log; echo "spare_report_1_4_clean: the check failed on the case without its faults"; exit 1; }
+	@grep -q '^Spare clock root' $(CHECK_WORK)/spare_cells_1_4_clean.rst || \
+	  { echo "spare_report_1_4_clean: the report has no section on the spare clock root"; exit 1; }
+	@echo "spare_report_1_4_clean: the check passed on the case without its faults"
 
 # equivalence of the placed netlist with the RTL
 equiv: $(EQUIV_NETLIST)
