@@ -159,7 +159,9 @@ class Layout:
         self.rows = []
         self.components = {}
         self.nets = {}
+        self.special_nets = {}
         self.net_count = 0
+        self.special_count = 0
 
 
 def unescape(name):
@@ -172,10 +174,10 @@ CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
 
 
 def read_def(path, macros, sites, nets_with=None):
-    """Rows, components and, for nets_with, the nets whose pins name that text (every net for "")
+    """Rows, components and, for nets_with, the nets and special nets whose pins name that text
 
-    Without nets_with the reading stops at the end of the components, which is all that the
-    placement checks need and a small part of a routed DEF.
+    An empty nets_with reads every net. Without nets_with the reading stops at the end of the
+    components, which is all that the placement checks need and a small part of a routed DEF.
     """
     layout = Layout()
     declared = {}
@@ -187,26 +189,30 @@ def read_def(path, macros, sites, nets_with=None):
         header = " ".join(net_header)
         if nets_with in header:
             pins = [(unescape(owner), pin) for owner, pin in CONNECTION.findall(header.split(" + ")[0])]
-            layout.nets[net_name] = Net(net_name, pins, net_use)
+            nets = layout.nets if section == "NETS" else layout.special_nets
+            nets[net_name] = Net(net_name, pins, net_use)
 
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             stripped = line.strip()
-            if section == "NETS":
+            if section in ("NETS", "SPECIALNETS"):
                 head = stripped[:1]
                 if head == "-":
                     if net_name is not None:
                         end_net()
-                    layout.net_count += 1
+                    if section == "NETS":
+                        layout.net_count += 1
+                    else:
+                        layout.special_count += 1
                     net_name, net_header, net_use = unescape(stripped.split()[1]), [stripped], "SIGNAL"
                     in_header = not stripped.endswith(";")
                 elif head == "(" and in_header:
                     net_header.append(stripped)
                     in_header = not stripped.endswith(";")
-                elif stripped == "END NETS":
+                elif stripped == f"END {section}":
                     if net_name is not None:
                         end_net()
-                    section = None
+                    section, net_name = None, None
                     continue
                 else:
                     in_header = False
@@ -214,7 +220,7 @@ def read_def(path, macros, sites, nets_with=None):
                 if use and net_name is not None:
                     net_use = use.group(1)
                 continue
-            if section in ("FILLS", "SPECIALNETS", "PINS", "BLOCKAGES", "VIAS", "SKIP"):
+            if section in ("FILLS", "PINS", "BLOCKAGES", "VIAS", "SKIP"):
                 if stripped.startswith("END "):
                     section = None
                 continue
@@ -265,14 +271,14 @@ def read_def(path, macros, sites, nets_with=None):
                 width = max(step_x * count_x, site[0]) if count_x > 1 else site[0]
                 height = max(step_y * count_y, site[1]) if count_y > 1 else site[1]
                 layout.rows.append((x, y, x + width, y + height))
-            elif key in ("COMPONENTS", "NETS") and len(fields) == 2:
+            elif key in ("COMPONENTS", "NETS", "SPECIALNETS") and len(fields) == 2:
                 declared[key] = int(fields[1])
                 section = key
                 if key == "COMPONENTS" and layout.dbu is None:
                     raise LayoutError(f"{path}: no UNITS DISTANCE MICRONS before the components")
-            elif key in ("FILLS", "SPECIALNETS", "PINS", "BLOCKAGES", "VIAS", "NONDEFAULTRULES", "REGIONS",
+            elif key in ("FILLS", "PINS", "BLOCKAGES", "VIAS", "NONDEFAULTRULES", "REGIONS",
                          "GROUPS", "PROPERTYDEFINITIONS", "STYLES", "SLOTS", "SCANCHAINS"):
-                section = "SKIP" if key not in ("FILLS", "SPECIALNETS", "PINS", "BLOCKAGES", "VIAS") else key
+                section = "SKIP" if key not in ("FILLS", "PINS", "BLOCKAGES", "VIAS") else key
 
     # check that every section read has ended
     if section is not None:
@@ -288,6 +294,8 @@ def read_def(path, macros, sites, nets_with=None):
             raise LayoutError(f"{path}: no NETS section")
         if layout.net_count != declared["NETS"]:
             raise LayoutError(f"{path}: {layout.net_count} nets read, {declared['NETS']} declared")
+        if layout.special_count != declared.get("SPECIALNETS", 0):
+            raise LayoutError(f"{path}: {layout.special_count} special nets read, {declared['SPECIALNETS']} declared")
     missing = sorted({c.master for c in layout.components.values() if c.master not in macros})
     if missing:
         raise LayoutError(f"{path}: no LEF for {', '.join(missing)}")
@@ -333,12 +341,17 @@ class Spares:
 
 
 class Connections:
-    """Net of each pin, and the drivers and loads of each net that was read"""
+    """Net of each pin, and the drivers and loads of each net that was read
+
+    The pads' signal nets are special nets in a routed DEF, so the special nets that are not supplies
+    are taken too, and a net of the same name among the regular nets replaces its special one.
+    """
 
     def __init__(self, layout, macros):
         self.components, self.macros = layout.components, macros
         self.net_of, self.drivers, self.loads = {}, {}, {}
-        for net in layout.nets.values():
+        signal = [net for net in layout.special_nets.values() if net.use not in SUPPLY_USES]
+        for net in signal + list(layout.nets.values()):
             drivers, loads = [], []
             for owner, pin in net.pins:
                 self.net_of[(owner, pin)] = net.name

@@ -194,8 +194,11 @@ def check_spare_clock(spares, connections, flops_in_use=()):
     for name, number in sorted(flop_island.items()):
         gate = spares.islands[number].get("cgate")
         if gate is None:
-            texts[(name, "CLK")] = net_of.get((name, "CLK"), "floating")
-            failures.append(f"{name}/CLK: island {number:03d} has no clock gate")
+            net = net_of.get((name, "CLK"))
+            source = connections.source(net)[0] if net else None
+            texts[(name, "CLK")] = f"{net or 'floating'} (from {pin_name(source)})"
+            failures.append(f"{name}/CLK: island {number:03d} has no clock gate, and the pin is on "
+                            f"{net or 'nothing'}, which leads back to {pin_name(source)}")
             continue
         clock_pin(name, lambda source, gate=gate: source == (gate.name, "GCLK"), f"{gate.name}/GCLK")
     return texts, failures

@@ -240,8 +240,12 @@ COMPONENTS 223 ;
     - spare_clock_buf sg13g2_buf_1 + FIXED ( 1430400 1784160 ) N ;
     - spare_i008_flop4 sg13g2_dfrbpq_1 + FIXED ( 1100160 1799280 ) N ;
 END COMPONENTS
-NETS 40 ;
+SPECIALNETS 2 ;
     - core_clk ( PIN core_clk ) ( u_pad_south_core_clk.u_cell pad ) + USE CLOCK ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 365280 366660 ) ( 2327040 366660 ) ;
+END SPECIALNETS
+NETS 39 ;
     - _00879_ ( u_pad_south_core_clk.u_cell p2c ) ( clkbuf_0_core_clk A ) + USE SIGNAL ;
     - clknet_0_core_clk ( clkbuf_0_core_clk X ) ( u_core.u_clock_reset.u_host_engine_gate.u_cell CLK ) ( clkbuf_1_0_core_clk A ) ( spare_i005_cgate CLK ) + USE CLOCK ;
     - u_core.u_clock_reset.host_engine_clock ( u_core.u_clock_reset.u_host_engine_gate.u_cell GCLK ) ( u_core.u_clock_reset.u_line_monitor.bus_reset_timer CLK ) ( u_core.u_utmi_port.u_line_control.chirp_timer CLK ) ( u_core.u_host_engine.token_state CLK ) ( u_core.u_endpoint_table.match_index CLK ) ( u_core.u_spi_registers.control_q CLK ) + USE CLOCK ;

@@ -53,10 +53,12 @@ def main():
     def connect(net, owner, pin):
         nets.setdefault(net, []).append(f"( {owner} {pin} )")
 
-    # make the core clock pad, its first buffer and a unit root gate with its registers
+    # make the core clock pad, on a special net as the router writes it, its first buffer and a unit root
+    # gate with its registers
     place("u_pad_south_core_clk.u_cell", "sg13g2_IOPadIn", 1306.0, 0.0)
-    connect("core_clk", "PIN", "core_clk")
-    connect("core_clk", "u_pad_south_core_clk.u_cell", "pad")
+    special = ["    - core_clk ( PIN core_clk ) ( u_pad_south_core_clk.u_cell pad ) + USE CLOCK ;",
+               "    - VDD ( * VDD ) + USE POWER",
+               "      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 365280 366660 ) ( 2327040 366660 ) ;"]
     connect("_00879_", "u_pad_south_core_clk.u_cell", "p2c")
     place("clkbuf_0_core_clk", "sg13g2_buf_8", 1340.16, 1784.16, status="PLACED")
     connect("_00879_", "clkbuf_0_core_clk", "A")
@@ -161,7 +163,8 @@ def main():
     lines = ([HEADER.rstrip() if faulty else "# spare_islands_1_4.py --clean: the case without its faults"]
              + ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN tortona ;",
                 "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 2692000 2692000 ) ;"] + rows
-             + [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS", f"NETS {len(nets)} ;"]
+             + [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS", "SPECIALNETS 2 ;"] + special
+             + ["END SPECIALNETS", f"NETS {len(nets)} ;"]
              + [f"    - {net} {' '.join(pins)} + USE {'CLOCK' if 'clk' in net or 'clock' in net else 'SIGNAL'} ;"
                 for net, pins in nets.items()]
              + ["END NETS", "END DESIGN"])
