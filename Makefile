@@ -476,6 +476,7 @@ SPARE_SYNTH ?= $(if $(filter metal,$(LAYOUT)),$(BASE_BUILD),$(BUILD))/synth/$(TO
 SPARE_REACH = $(PYTHON) scripts/spare_reach.py --lef $(LEF_FILES) --fix-kinds $(METAL_ECO_FILE)
 SPARE_REPORT = $(PYTHON) scripts/spare_report.py --lef $(LEF_FILES)
 SPARE_CASE_1_4 = $(PYTHON) tests/cases/spare_islands_1_4.py
+SPARE_USE_1_4 := tests/cases/spare_use_1_4.eco
 
 .PHONY: spare-reach spare-report spare-reach-bad spare-report-bad spare-case-1.4
 
@@ -486,16 +487,19 @@ spare-reach: $(BUILD)/final.def
 spare-report: $(BUILD)/final.def
 	$(SPARE_REPORT) --def $(BUILD)/final.def $(if $(SPARE_ECO),--eco $(SPARE_ECO)) --out doc/spare_cells.rst
 
-# The case of release 1.4's recipe must match its script, and both checks must pass on the case without
-# its faults.
+# The case of release 1.4's recipe must match its script. The same layout is also written without its
+# faults, and once more with the spares and the pin of the case's change file connected.
 spare-case-1.4:
 	@mkdir -p $(CHECK_WORK)
 	@$(SPARE_CASE_1_4) --out $(CHECK_WORK)/spare_islands_1_4.def
 	@cmp $(CHECK_WORK)/spare_islands_1_4.def tests/cases/spare_islands_1_4.def || \
 	  { echo "spare-case-1.4: tests/cases/spare_islands_1_4.def differs from what its script writes"; exit 1; }
 	@$(SPARE_CASE_1_4) --clean --out $(CHECK_WORK)/spare_islands_1_4_clean.def
+	@$(SPARE_CASE_1_4) --clean --use $(SPARE_USE_1_4) --out $(CHECK_WORK)/spare_islands_1_4_use.def
 
-# Both checks must fail on the cases' islands, each for every fault that the case was written for.
+# Both checks must fail on the cases' islands, each for every fault that the case was written for, and
+# pass on release 1.4's case without its faults, with and without its change file connected. The change
+# file on the layout without it must fail, since the spare clock then stays stopped under a spare flop.
 spare-reach-bad: spare-case-1.4
 	@$(call expect_failure,$(SPARE_REACH) --def tests/cases/spare_islands.def \
 	  --floorplan tests/cases/spare_islands_floorplan.json --limit 150,spare_reach_bad,\
@@ -512,22 +516,33 @@ spare-reach-bad: spare-case-1.4
 	  'nand2 *3 islands')
 	@$(call expect_failure,$(SPARE_REACH) --def tests/cases/spare_islands_1_4.def \
 	  --floorplan tests/cases/spare_islands_floorplan.json --limit 150,spare_reach_1_4_bad,\
-	  'release 1.4.s recipe' 'FAIL names: spare_clock_buf' 'FAIL names: spare_i008_flop4' 'FAIL island 002: no cgate' \
-	  'FAIL spare clock: spare_i002_flop0/CLK: island 002 has no clock gate' \
-	  'FAIL spare clock: spare_i003_flop2/CLK: .* leads back to spare_i000_cgate/GCLK .* not to spare_i003_cgate/GCLK' \
-	  'FAIL spare clock: spare_i004_cgate/GATE: on u_core.u_host_engine.token_next' \
-	  'FAIL spare clock: spare_i005_cgate/CLK: .* leads back to u_pad_south_core_clk.u_cell/p2c' \
-	  'FAIL spare clock: spare_i006_cgate/CLK: .* through 1 inverter' \
-	  'FAIL spare clock: spare_i007_cgate/GCLK: .* u_core.u_device_engine.retry_count/CLK' \
-	  'FAIL spare clock: spare_clock_gate/GATE: on spare_clock_hi' \
-	  'FAIL unit spi_registers .* 18 free gates and 4 free flops' 'PASS unit device_engine .* 36 free gates and 8 free flops' \
+	  'release 1.4.s recipe' 'FAIL names: spare_clock_buf' 'FAIL names: spare_i008_flop4' 'FAIL names: spare_i006_cgate' \
+	  'FAIL island 002: no flop1' \
+	  'FAIL spare clock: spare_i003_flop2/CLK: on u_core.u_clock_reset.host_engine_clock. which leads back to u_core.u_clock_reset.u_host_engine_gate.u_cell/GCLK' \
+	  'FAIL spare clock: spare_i004_flop0/CLK: spare_clock_gate/GCLK reaches it through 1 inverter' \
+	  'FAIL spare clock: spare_i005_flop3/CLK: on clknet_leaf_26__00879_. which leads back to u_pad_south_core_clk.u_cell/p2c' \
+	  'FAIL spare clock: spare_clock_gate/GCLK: the spare clock reaches 1 pin beyond .* first u_core.u_device_engine.retry_count/CLK' \
+	  'FAIL spare clock: spare_clock_gate/CLK: .* but not through core_clock_shared_buffer' \
+	  'FAIL spare clock: spare_clock_gate/GATE: on spare_clock_hi. which spare_clock_tiehi/L_HI drives. not spare_clock_enable/Q' \
+	  'FAIL spare clock: spare_clock_enable/D: on u_core.u_host_engine.token_next' \
+	  'FAIL spare clock: spare_clock_enable/CLK: on u_core.u_clock_reset.host_engine_clock. which leads back to u_core.u_clock_reset.u_host_engine_gate.u_cell/GCLK' \
+	  'FAIL unit spi_registers .* 18 free gates and 4 free flops' 'PASS unit device_engine .* 54 free gates and 11 free flops' \
 	  'reach: 1 logic cell farther than 150 um .*reported')
 	@! grep 'FAIL \(spare clock: \)\?spare_i00[01]_\|FAIL island 00[01]\|FAIL reach' $(CHECK_WORK)/spare_reach_1_4_bad.log || \
 	  { echo "spare_reach_1_4_bad: islands 000 or 001 or the reach of every logic cell failed"; exit 1; }
-	@$(SPARE_REACH) --def $(CHECK_WORK)/spare_islands_1_4_clean.def --floorplan tests/cases/spare_islands_floorplan.json \
-	  --limit 150 > $(CHECK_WORK)/spare_reach_1_4_clean.log 2>&1 || \
-	  { tail -20 $(CHECK_WORK)/spare_reach_1_4_clean.log; echo "spare_reach_1_4_clean: the check failed on the case without its faults"; exit 1; }
-	@echo "spare_reach_1_4_clean: the check passed on the case without its faults"
+	@$(call expect_failure,$(SPARE_REACH) --def $(CHECK_WORK)/spare_islands_1_4_clean.def --eco $(SPARE_USE_1_4) \
+	  --floorplan tests/cases/spare_islands_floorplan.json --limit 150,spare_reach_1_4_unused_bad,\
+	  'FAIL spare clock: spare_clock_enable/D: on spare_clock_lo. so the spare clock is stopped. but the change file uses 1 spare flop' \
+	  'FAIL spare_i000_flop0: listed but still on its ties')
+	@for variant in clean use; do \
+	  log=$(CHECK_WORK)/spare_reach_1_4_$$variant.log; \
+	  $(SPARE_REACH) --def $(CHECK_WORK)/spare_islands_1_4_$$variant.def --floorplan tests/cases/spare_islands_floorplan.json \
+	    --limit 150 $$(test $$variant = use && echo --eco $(SPARE_USE_1_4)) > $$log 2>&1 || \
+	    { tail -20 $$log; echo "spare_reach_1_4_$$variant: the check failed on the case without its faults"; exit 1; }; \
+	  echo "spare_reach_1_4_$$variant: the check passed on the case without its faults"; \
+	done
+	@grep -q 'spare clock .* running, 0 faults' $(CHECK_WORK)/spare_reach_1_4_use.log || \
+	  { echo "spare_reach_1_4_use: the spare clock is not reported running"; exit 1; }
 
 spare-report-bad: spare-case-1.4
 	@$(call expect_failure,$(SPARE_REPORT) --def tests/cases/spare_islands.def --out $(CHECK_WORK)/spare_cells_bad.rst,\
@@ -544,19 +559,33 @@ spare-report-bad: spare-case-1.4
 	  { echo "spare_report_use_bad: island 000 or the moved pin failed, though the case connects them as the change file gives"; exit 1; }
 	@$(call expect_failure,$(SPARE_REPORT) --def tests/cases/spare_islands_1_4.def --out $(CHECK_WORK)/spare_cells_1_4_bad.rst,\
 	  spare_report_1_4_bad,'FAIL spare_clock_buf starts with spare_' 'FAIL spare_i008_flop4 starts with spare_' \
-	  'FAIL spare_i002_flop3/CLK: island 002 has no clock gate' \
-	  'FAIL spare_i003_flop2/CLK: .* leads back to spare_i000_cgate/GCLK .* not to spare_i003_cgate/GCLK' \
-	  'FAIL spare_i004_cgate/GATE: on u_core.u_host_engine.token_next' 'FAIL spare_i005_cgate/CLK: .* u_pad_south_core_clk' \
-	  'FAIL spare_i006_cgate/CLK: .* through 1 inverter' 'FAIL spare_i007_cgate/GCLK: .*retry_count/CLK' \
-	  'FAIL spare_clock_gate/GATE: on spare_clock_hi')
-	@! grep 'FAIL spare_i00[01]_' $(CHECK_WORK)/spare_report_1_4_bad.log || \
+	  'FAIL spare_i006_cgate starts with spare_' 'FAIL island 002: no flop1' \
+	  'FAIL spare_i003_flop2/CLK: on u_core.u_clock_reset.host_engine_clock. which leads back to u_core.u_clock_reset.u_host_engine_gate.u_cell/GCLK' \
+	  'FAIL spare_i004_flop0/CLK: spare_clock_gate/GCLK reaches it through 1 inverter' \
+	  'FAIL spare_i005_flop3/CLK: on clknet_leaf_26__00879_. which leads back to u_pad_south_core_clk.u_cell/p2c' \
+	  'FAIL spare_clock_gate/GCLK: the spare clock reaches 1 pin beyond .* first u_core.u_device_engine.retry_count/CLK' \
+	  'FAIL spare_clock_gate/CLK: .* but not through core_clock_shared_buffer' \
+	  'FAIL spare_clock_gate/GATE: on spare_clock_hi. which spare_clock_tiehi/L_HI drives. not spare_clock_enable/Q' \
+	  'FAIL spare_clock_enable/D: on u_core.u_host_engine.token_next' \
+	  'FAIL spare_clock_enable/CLK: on u_core.u_clock_reset.host_engine_clock. which leads back to u_core.u_clock_reset.u_host_engine_gate.u_cell/GCLK')
+	@! grep 'FAIL spare_i00[01]_\|FAIL island 00[01]' $(CHECK_WORK)/spare_report_1_4_bad.log || \
 	  { echo "spare_report_1_4_bad: island 000 or 001 failed, though the case wires them as the recipe says"; exit 1; }
-	@$(SPARE_REPORT) --def $(CHECK_WORK)/spare_islands_1_4_clean.def --out $(CHECK_WORK)/spare_cells_1_4_clean.rst \
-	  > $(CHECK_WORK)/spare_report_1_4_clean.log 2>&1 || \
-	  { tail -20 $(CHECK_WORK)/spare_report_1_4_clean.log; echo "spare_report_1_4_clean: the check failed on the case without its faults"; exit 1; }
-	@grep -q '^Spare clock root' $(CHECK_WORK)/spare_cells_1_4_clean.rst || \
-	  { echo "spare_report_1_4_clean: the report has no section on the spare clock root"; exit 1; }
-	@echo "spare_report_1_4_clean: the check passed on the case without its faults"
+	@$(call expect_failure,$(SPARE_REPORT) --def $(CHECK_WORK)/spare_islands_1_4_clean.def --eco $(SPARE_USE_1_4) \
+	  --out $(CHECK_WORK)/spare_cells_1_4_unused.rst,spare_report_1_4_unused_bad,\
+	  'FAIL spare_clock_enable/D: on spare_clock_lo. so the spare clock is stopped. but the change file uses 1 spare flop' \
+	  'FAIL spare_clock_enable/D: still on spare_clock_lo. which the change file (line [0-9]*) moves it from' \
+	  'FAIL spare_i000_flop0: listed but still on its ties')
+	@for variant in clean use; do \
+	  log=$(CHECK_WORK)/spare_report_1_4_$$variant.log; \
+	  $(SPARE_REPORT) --def $(CHECK_WORK)/spare_islands_1_4_$$variant.def --out $(CHECK_WORK)/spare_cells_1_4_$$variant.rst \
+	    $$(test $$variant = use && echo --eco $(SPARE_USE_1_4)) > $$log 2>&1 || \
+	    { tail -20 $$log; echo "spare_report_1_4_$$variant: the check failed on the case without its faults"; exit 1; }; \
+	  grep -q '^Spare clock root' $(CHECK_WORK)/spare_cells_1_4_$$variant.rst || \
+	    { echo "spare_report_1_4_$$variant: the report has no section on the spare clock root"; exit 1; }; \
+	  echo "spare_report_1_4_$$variant: the check passed on the case without its faults"; \
+	done
+	@grep -q 'spare clock running' $(CHECK_WORK)/spare_report_1_4_use.log || \
+	  { echo "spare_report_1_4_use: the spare clock is not reported running"; exit 1; }
 
 # equivalence of the placed netlist with the RTL
 equiv: $(EQUIV_NETLIST)

@@ -1,11 +1,13 @@
 """LEF and DEF routines for the layout checks"""
 
 import re
+from collections import Counter
 
 ROTATED = {"E", "W", "FE", "FW"}
 SUPPLY_USES = {"POWER", "GROUND"}
 SPARE = re.compile(r"spare_i(\d{3})_(\w+)$")
 REPEATER_LIMIT = 64
+STAGE_PREFIXES = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
 
 # island recipes by release: role and cell, lower row first
 RECIPES = {
@@ -29,7 +31,6 @@ RECIPES = {
     "1.4": {
         "flop0": "sg13g2_dfrbpq_1",
         "flop1": "sg13g2_dfrbpq_1",
-        "cgate": "sg13g2_slgcp_1",
         "inv": "sg13g2_inv_1",
         "nand2": "sg13g2_nand2_1",
         "nor2": "sg13g2_nor2_1",
@@ -56,9 +57,10 @@ RECIPES = {
 }
 KNOWN_ROLES = set().union(*RECIPES.values())
 
-# release 1.4's spare clock root, three cells that belong to no island
+# release 1.4's spare clock root, four cells that belong to no island
 CLOCK_ROOT = {
     "spare_clock_gate": "sg13g2_slgcp_1",
+    "spare_clock_enable": "sg13g2_dfrbpq_1",
     "spare_clock_tielo": "sg13g2_tielo",
     "spare_clock_tiehi": "sg13g2_tiehi",
 }
@@ -339,6 +341,17 @@ class Spares:
     def cells(self):
         return [c for cells in self.islands.values() for c in cells.values()] + list(self.root.values())
 
+    def recipe_faults(self, number):
+        """Roles of the recipe that an island lacks, and cells of the wrong master"""
+        cells = self.islands[number]
+        faults = []
+        missing = [role for role in self.recipe if role not in cells]
+        if missing:
+            faults.append(f"no {', '.join(missing)}")
+        faults += [f"{role} is {cells[role].master}, not {cell}" for role, cell in self.recipe.items()
+                   if role in cells and cells[role].master != cell]
+        return faults
+
 
 class Connections:
     """Net of each pin, and the drivers and loads of each net that was read
@@ -365,9 +378,9 @@ class Connections:
         return self.macros[component.master].pins.get(pin, (None, None))[0]
 
     def repeater(self, owner):
-        """Input and output pin and 1 for an inverter, 0 for a buffer; None for any other cell"""
+        """Input and output pin and 1 for an inverter, 0 for a buffer or delay cell; None for any other cell"""
         component = self.components.get(owner)
-        if component is None or not component.master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+        if component is None or not component.master.startswith(STAGE_PREFIXES):
             return None
         macro = self.macros[component.master]
         inputs, outputs = macro.signal_pins("INPUT"), macro.signal_pins("OUTPUT")
@@ -375,8 +388,19 @@ class Connections:
             return None
         return inputs[0], outputs[0], int(component.master.startswith("sg13g2_inv_"))
 
+    def path_text(self, passed):
+        """The repeaters passed, counted by kind"""
+        kinds = Counter("inverter" if self.components[name].master.startswith("sg13g2_inv_") else
+                        "delay cell" if self.components[name].master.startswith("sg13g2_dlygate") else "buffer"
+                        for name in passed)
+        parts = [f"{kinds[kind]} {kind}{'s' if kinds[kind] != 1 else ''}"
+                 for kind in ("buffer", "inverter", "delay cell") if kinds[kind]]
+        if not parts:
+            return "directly"
+        return "through " + (" and ".join(parts) if len(parts) < 3 else f"{parts[0]}, {parts[1]} and {parts[2]}")
+
     def source(self, net):
-        """Driver pin behind a net through buffers and inverters, the inverters and the repeaters passed
+        """Driver pin behind a net through buffers, inverters and delay cells, the inverters and the cells passed
 
         The driver is None where a net on the way has no driver or several, or is not read.
         """
@@ -394,10 +418,10 @@ class Connections:
             net = self.net_of.get((owner, repeater[0]))
             if net is None:
                 return None, inverters, passed
-        raise LayoutError(f"more than {REPEATER_LIMIT} buffers and inverters in a row behind {net}")
+        raise LayoutError(f"more than {REPEATER_LIMIT} buffers, inverters and delay cells in a row behind {net}")
 
     def sinks(self, net):
-        """Pins that a net reaches through buffers and inverters, each with the inverters passed"""
+        """Pins that a net reaches through buffers, inverters and delay cells, each with the inverters passed"""
         found, seen, stack = [], set(), [(net, 0)]
         while stack:
             name, inverters = stack.pop()

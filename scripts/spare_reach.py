@@ -261,10 +261,13 @@ def main():
             print(f"spare_reach: FAIL cannot follow the spare clock: {error}")
             return 1
         failures += [f"spare clock: {fault}" for fault in clock[1]]
-        gates = sum("cgate" in cells for cells in islands.values())
         flops = sum(role_kind(role) == "flop" for cells in islands.values() for role in cells)
-        print(f"spare_reach: spare clock from spare_clock_gate to {gates} island clock gates and {flops} flops, "
-              f"{len(clock[1])} faults", flush=True)
+        running = clock[0].get(("spare_clock_enable", "D"), "").startswith("spare_clock_hi ")
+        print(f"spare_reach: spare clock from the core clock pad through spare_clock_gate to {flops} flops, "
+              f"{'running' if running else 'stopped'}, {len(clock[1])} faults", flush=True)
+        for pin in (("spare_clock_gate", "CLK"), ("spare_clock_enable", "CLK"), ("spare_clock_gate", "GATE"),
+                    ("spare_clock_enable", "D"), ("spare_clock_gate", "GCLK")):
+            print(f"spare_reach:   {pin[0]}/{pin[1]} {clock[0].get(pin, 'not traced')}")
 
     # find the spare cells in use, and check their pins and every other spare pin against the change file
     used = set()
@@ -283,13 +286,7 @@ def main():
     for number in numbers:
         cells = islands[number]
         label = f"island {number:03d}"
-        problems = []
-        missing = [role for role in recipe if role not in cells]
-        if missing:
-            problems.append(f"no {', '.join(missing)}")
-        wrong = [f"{role} is {cells[role].master}, not {cell}" for role, cell in recipe.items()
-                 if role in cells and cells[role].master != cell]
-        problems += wrong
+        problems = spares.recipe_faults(number)
         unfixed = sorted(role for role, c in cells.items() if c.status != "FIXED")
         if unfixed:
             problems.append(f"not FIXED: {', '.join(unfixed)}")
@@ -310,11 +307,11 @@ def main():
         clean += not problems
         boxes.append(bounding_box(cell_boxes.values()))
 
-        # count the free and used cells by kind, leaving out the ties and the clock gate
+        # count the free and used cells by kind, leaving out the ties
         held[number] = {"free": Counter(), "used": Counter()}
         for role, component in cells.items():
             kind = macros[component.master].role()
-            if kind in ("tie", "clock gate"):
+            if kind == "tie":
                 continue
             counter = held[number]["used" if component.name in used else "free"]
             counter[kind] += 1
@@ -330,7 +327,7 @@ def main():
     nearest_island = numpy.empty(len(logic), dtype=int)
     kind_roles = {}
     for role in sorted(recipe, key=lambda role: role_kind(role) == "flop"):
-        if not role.startswith("tie") and role != "cgate":
+        if not role.startswith("tie"):
             kind_roles.setdefault(role_kind(role), []).append(role)
     kinds_free = {kind: numpy.array([any(role in islands[n] and islands[n][role].name not in used for role in roles)
                                      for n in numbers]) for kind, roles in kind_roles.items()}
@@ -426,7 +423,7 @@ def main():
         return 1
     if newer:
         print(f"spare_reach: PASS {len(islands)} islands of release 1.4's recipe, spare clock wired from the core "
-              f"clock root to every spare flop, every unit within reach of its fix; worst logic cell "
+              f"clock pad to every spare flop, every unit within reach of its fix; worst logic cell "
               f"{nearest[worst]:.1f} um from an island (reported)")
     else:
         print(f"spare_reach: PASS {len(islands)} islands, every logic cell within {args.limit:g} um "

@@ -16,6 +16,10 @@ from layout import (CLOCK_ROOT, Connections, LayoutError, SPARE, Spares, boundin
 TIE_NET = re.compile(r"spare_i(\d{3})_(lo|hi)\d*$")
 ROLE_ORDER = {"flop": 0, "clock gate": 1, "gate": 2, "tie": 3}
 CORE_CLOCK = "core_clk"
+SHARED_BUFFER = "core_clock_shared_buffer"
+ROOT_GATE, ROOT_ENABLE = "spare_clock_gate", "spare_clock_enable"
+ROOT_LO, ROOT_HI = "spare_clock_tielo", "spare_clock_tiehi"
+LO_NET, HI_NET = "spare_clock_lo", "spare_clock_hi"
 
 CHANGE_CELL = re.compile(r"cell\s+(\S+)\s+([^;]*?)\s*;\s*(.*)$")
 CHANGE_PIN = re.compile(r"pin\s+(\S+)/([^\s/]+)\s+(\S+)\s+(\S+)\s*;\s*(.*)$")
@@ -79,61 +83,46 @@ def counted(number, word):
     return f"{number} {word}" if number == 1 else f"{number} {word}s"
 
 
-def path_text(passed, inverters):
-    parts = [counted(n, word) for n, word in ((len(passed) - inverters, "buffer"), (inverters, "inverter")) if n]
-    return f"through {' and '.join(parts)}" if parts else "directly"
-
-
 def check_spare_clock(spares, connections, flops_in_use=()):
-    """Check release 1.4's spare clock from the core clock root to every spare flop
+    """Check release 1.4's spare clock from the core clock pad to every spare flop
 
-    Each clock pin must lead back through buffers and an even number of inverters alone: the spare clock
-    gate's to the core clock pad, each island clock gate's to the spare clock gate, and each spare flop's
-    to its own island's clock gate. Returns a text for each pin of the clock gates, the spare flops'
-    clock pins and the root's tie cells, by (instance, pin), and the faults.
+    spare_clock_gate takes the core clock behind core_clock_shared_buffer, its enable comes from
+    spare_clock_enable alone, and its clock reaches the island flops' clock pins and no other pin, each
+    through buffers, delay cells and pairs of inverters. The enable flop runs on the ungated core clock,
+    and its data input sits on the low tie while no spare flop is in use and on the high tie once one is.
+    Returns a text for each pin of the root and each spare flop's clock pin, by (instance, pin), and the
+    faults.
     """
     texts, failures = {}, []
-    net_of = connections.net_of
-    in_use = set(flops_in_use)
+    net_of, drivers_of, loads_of = connections.net_of, connections.drivers, connections.loads
+    in_use = sorted(flops_in_use)
 
-    def clock_pin(owner, wanted, label):
+    def driver_text(net):
+        drivers = drivers_of.get(net, [])
+        return " ".join(pin_name(driver) for driver in drivers) or "no driver"
+
+    def clock_pin(owner, wanted, label, through=None):
         """Describe a clock pin and check the driver that it leads back to"""
         net = net_of.get((owner, "CLK"))
         source, inverters, passed = connections.source(net) if net else (None, 0, [])
-        texts[(owner, "CLK")] = f"{net or 'floating'} (from {pin_name(source)} {path_text(passed, inverters)})"
+        path = connections.path_text(passed)
+        texts[(owner, "CLK")] = f"{net or 'floating'} (from {pin_name(source)} {path})"
         if net is None:
             failures.append(f"{owner}/CLK: floating")
         elif source is None or not wanted(source):
             back = f"leads back to {pin_name(source)}" if source else "leads back to a net without a single driver"
-            failures.append(f"{owner}/CLK: on {net}, which {back} through buffers and inverters, not to {label}")
+            failures.append(f"{owner}/CLK: on {net}, which {back} {path}, not to {label}")
         elif inverters % 2:
             failures.append(f"{owner}/CLK: {label} reaches it through {counted(inverters, 'inverter')}")
+        elif through and through not in passed:
+            failures.append(f"{owner}/CLK: on {net}, which leads back to {label} {path} but not through {through}")
 
-    def enable_pin(owner, pin, ties, island, running):
-        """Check that an enable sits on its low tie, or on the high one while a flop that it clocks is in use"""
+    def tied_pin(owner, pin, levels):
+        """Describe an input and return the tie level that drives it, or None"""
         net = net_of.get((owner, pin))
-        drivers = connections.drivers.get(net, [])
-        texts[(owner, pin)] = f"{net or 'floating'} ({' '.join(d[0] for d in drivers) or 'no driver'})"
-        levels = {(ties["lo"], "L_LO"): "lo"}
-        if pin == "GATE":
-            levels[(ties["hi"], "L_HI")] = "hi"
-        level = levels.get(drivers[0]) if len(drivers) == 1 else None
-        if level is None:
-            failures.append(f"{owner}/{pin}: on {net or 'nothing'}, which {ties['lo']} does not drive")
-        elif level == "hi" and not running:
-            failures.append(f"{owner}/{pin}: on {net}, so the clock runs, but no flop of {island} is in use")
-        elif level == "lo" and running and pin == "GATE":
-            failures.append(f"{owner}/{pin}: on {net}, so the clock is stopped, but a flop of {island} is in use")
-
-    def clock_output(owner, label, allowed, sinks_wanted):
-        """Describe a clock gate's output and check every pin that its tree reaches"""
-        net = net_of.get((owner, "GCLK"))
-        sinks = connections.sinks(net) if net else []
-        texts[(owner, "GCLK")] = f"{net or 'open'}, {counted(len(sinks), 'clock pin')}"
-        strangers = [pin_name(pin) for pin, _ in sinks if pin not in allowed]
-        if strangers:
-            failures.append(f"{owner}/GCLK: {label} reaches {counted(len(strangers), 'pin')} beyond {sinks_wanted}, "
-                            f"first {strangers[0]}")
+        drivers = drivers_of.get(net, [])
+        texts[(owner, pin)] = f"{net or 'floating'} ({driver_text(net)})"
+        return levels.get(drivers[0]) if len(drivers) == 1 else None
 
     # check the root's cells
     for name, cell in CLOCK_ROOT.items():
@@ -142,65 +131,74 @@ def check_spare_clock(spares, connections, flops_in_use=()):
             failures.append(f"spare clock: no {name} ({cell})")
         elif component.master != cell:
             failures.append(f"{name}: is {component.master}, not {cell}")
-    root = "spare_clock_gate" if "spare_clock_gate" in spares.root else None
-    flop_island = {c.name: number for number, cells in spares.islands.items()
-                   for role, c in cells.items() if role_kind(role) == "flop"}
-    gate_island = {cells["cgate"].name: number for number, cells in spares.islands.items() if "cgate" in cells}
+    flops = {c.name for cells in spares.islands.values() for role, c in cells.items() if role_kind(role) == "flop"}
+    ties = {(ROOT_LO, "L_LO"): "low", (ROOT_HI, "L_HI"): "high"}
 
-    # check the root gate, whose clock must come from the core clock pad
-    if root:
-        if CORE_CLOCK not in connections.drivers:
-            failures.append(f"{root}/CLK: the layout has no net {CORE_CLOCK}, so the core clock root is unknown")
-        pads = {owner for owner, _ in connections.drivers.get(CORE_CLOCK, []) + connections.loads.get(CORE_CLOCK, [])}
-        clock_pin(root, lambda source: source[0] in pads, f"the core clock pad on {CORE_CLOCK}")
-        for pin in ("GATE", "SCE"):
-            enable_pin(root, pin, {"lo": "spare_clock_tielo", "hi": "spare_clock_tiehi"}, "any island", bool(in_use))
-        clock_output(root, "the spare clock", {(name, "CLK") for name in gate_island}, "the islands' clock gates")
+    # check that the root gate and the enable flop run on the core clock from its pad
+    if CORE_CLOCK not in drivers_of:
+        failures.append(f"{ROOT_GATE}/CLK: the layout has no net {CORE_CLOCK}, so the core clock pad is unknown")
+    pads = {owner for owner, _ in drivers_of.get(CORE_CLOCK, []) + loads_of.get(CORE_CLOCK, [])}
+    clock_pin(ROOT_GATE, lambda source: source[0] in pads, f"the core clock pad on {CORE_CLOCK}", SHARED_BUFFER)
+    clock_pin(ROOT_ENABLE, lambda source: source[0] in pads, f"the ungated core clock pad on {CORE_CLOCK}")
 
-    # check the root's tie nets
-    for tie, pin, level, allowed in (("spare_clock_tielo", "L_LO", "spare_clock_lo", {"GATE", "SCE"}),
-                                     ("spare_clock_tiehi", "L_HI", "spare_clock_hi", {"GATE"})):
-        if tie not in spares.root:
-            continue
+    # check the gate's enable, which the enable flop alone drives
+    gate_net = net_of.get((ROOT_GATE, "GATE"))
+    texts[(ROOT_GATE, "GATE")] = f"{gate_net or 'floating'} ({driver_text(gate_net)})"
+    if drivers_of.get(gate_net, []) != [(ROOT_ENABLE, "Q")]:
+        failures.append(f"{ROOT_GATE}/GATE: on {gate_net or 'nothing'}, which {driver_text(gate_net)} drives, "
+                        f"not {ROOT_ENABLE}/Q")
+    enable_net = net_of.get((ROOT_ENABLE, "Q"))
+    enable_loads = loads_of.get(enable_net, [])
+    texts[(ROOT_ENABLE, "Q")] = f"{enable_net or 'open'}, {counted(len(enable_loads), 'load')}"
+    if enable_net is None or enable_loads != [(ROOT_GATE, "GATE")]:
+        others = [pin_name(load) for load in enable_loads if load != (ROOT_GATE, "GATE")]
+        failures.append(f"{ROOT_ENABLE}/Q: drives {enable_net or 'nothing'}, which reaches "
+                        f"{counted(len(enable_loads), 'pin')}, not {ROOT_GATE}/GATE alone"
+                        + (f" (first other {others[0]})" if others else ""))
+    if tied_pin(ROOT_GATE, "SCE", ties) != "low":
+        failures.append(f"{ROOT_GATE}/SCE: on {net_of.get((ROOT_GATE, 'SCE')) or 'nothing'}, not on {LO_NET}")
+
+    # check the enable flop's ties, and that the spare clock runs exactly while a spare flop is in use
+    if tied_pin(ROOT_ENABLE, "RESET_B", ties) != "high":
+        failures.append(f"{ROOT_ENABLE}/RESET_B: on {net_of.get((ROOT_ENABLE, 'RESET_B')) or 'nothing'}, "
+                        f"not on {HI_NET}")
+    level = tied_pin(ROOT_ENABLE, "D", ties)
+    data_net = net_of.get((ROOT_ENABLE, "D"))
+    if level is None:
+        failures.append(f"{ROOT_ENABLE}/D: on {data_net or 'nothing'} ({driver_text(data_net)}), not on {LO_NET} "
+                        f"or {HI_NET}")
+    elif level == "low" and in_use:
+        failures.append(f"{ROOT_ENABLE}/D: on {data_net}, so the spare clock is stopped, but the change file uses "
+                        f"{counted(len(in_use), 'spare flop')} (first {in_use[0]})")
+    elif level == "high" and not in_use:
+        failures.append(f"{ROOT_ENABLE}/D: on {data_net}, so the spare clock runs, but no spare flop is in use")
+
+    # check that each tie drives its own net, which reaches only the root's pins
+    for tie, pin, name, allowed in ((ROOT_LO, "L_LO", LO_NET, {(ROOT_ENABLE, "D"), (ROOT_GATE, "SCE")}),
+                                    (ROOT_HI, "L_HI", HI_NET, {(ROOT_ENABLE, "D"), (ROOT_ENABLE, "RESET_B")})):
         net = net_of.get((tie, pin))
-        if net != level:
-            failures.append(f"{tie}/{pin}: drives {net or 'nothing'}, not {level}")
-            texts[(tie, pin)] = net or "open"
+        loads = loads_of.get(net, [])
+        texts[(tie, pin)] = f"{net or 'open'}, {counted(len(loads), 'load')}"
+        if net != name:
+            failures.append(f"{tie}/{pin}: drives {net or 'nothing'}, not {name}")
             continue
-        drivers = connections.drivers.get(net, [])
-        loads = connections.loads.get(net, [])
-        texts[(tie, pin)] = f"{net}, {counted(len(loads), 'load')}"
-        if len(drivers) != 1:
-            failures.append(f"net {net}: driven by {' '.join(pin_name(d) for d in drivers)}, not by {tie} alone")
-        strangers = [pin_name(load) for load in loads if load[0] != "spare_clock_gate" or load[1] not in allowed]
+        if drivers_of.get(net, []) != [(tie, pin)]:
+            failures.append(f"net {net}: driven by {driver_text(net)}, not by {tie} alone")
+        strangers = [pin_name(load) for load in loads if load not in allowed]
         if strangers:
-            failures.append(f"net {net}: reaches {counted(len(strangers), 'pin')} beyond the "
-                            f"{' and '.join(sorted(allowed))} of spare_clock_gate, first {strangers[0]}")
+            failures.append(f"net {net}: reaches {counted(len(strangers), 'pin')} beyond "
+                            f"{' and '.join(sorted(pin_name(pin) for pin in allowed))}, first {strangers[0]}")
 
-    # check each island's clock gate and what its clock reaches
-    for number, cells in sorted(spares.islands.items()):
-        gate = cells.get("cgate")
-        if gate is None:
-            continue
-        island = f"island {number:03d}"
-        clock_pin(gate.name, lambda source: source == ("spare_clock_gate", "GCLK"), "spare_clock_gate/GCLK")
-        ties = {level: f"spare_i{number:03d}_tie{level}" for level in ("lo", "hi")}
-        running = any(flop_island.get(name) == number for name in in_use)
-        for pin in ("GATE", "SCE"):
-            enable_pin(gate.name, pin, ties, island, running)
-        clock_output(gate.name, f"the clock of {island}", {(name, "CLK") for name in flop_island}, "the spare flops")
-
-    # check that each flop's clock comes from its own island's clock gate
-    for name, number in sorted(flop_island.items()):
-        gate = spares.islands[number].get("cgate")
-        if gate is None:
-            net = net_of.get((name, "CLK"))
-            source = connections.source(net)[0] if net else None
-            texts[(name, "CLK")] = f"{net or 'floating'} (from {pin_name(source)})"
-            failures.append(f"{name}/CLK: island {number:03d} has no clock gate, and the pin is on "
-                            f"{net or 'nothing'}, which leads back to {pin_name(source)}")
-            continue
-        clock_pin(name, lambda source, gate=gate: source == (gate.name, "GCLK"), f"{gate.name}/GCLK")
+    # check that the spare clock reaches the island flops and nothing else
+    spare_net = net_of.get((ROOT_GATE, "GCLK"))
+    sinks = connections.sinks(spare_net) if spare_net else []
+    texts[(ROOT_GATE, "GCLK")] = f"{spare_net or 'open'}, {counted(len(sinks), 'clock pin')}"
+    strangers = [pin_name(pin) for pin, _ in sinks if pin[0] not in flops or pin[1] != "CLK"]
+    if strangers:
+        failures.append(f"{ROOT_GATE}/GCLK: the spare clock reaches {counted(len(strangers), 'pin')} beyond the "
+                        f"island flops' clock pins, first {strangers[0]}")
+    for name in sorted(flops):
+        clock_pin(name, lambda source: source == (ROOT_GATE, "GCLK"), f"{ROOT_GATE}/GCLK")
     return texts, failures
 
 
@@ -257,8 +255,12 @@ def check_spares(layout, macros, spares, changes=None, moves=(), clock=None):
             if unknown:
                 failures.append(f"{name}: the change file (line {use.line}) gives pins that "
                                 f"{component.master} does not have: {' '.join(unknown)}")
-            if not any(macros[component.master].pins.get(pin, (None,))[0] == "OUTPUT" for pin in use.pins):
-                failures.append(f"{name}: the change file (line {use.line}) connects no output")
+            number = int(SPARE.match(name).group(1))
+            outputs = [pin for pin in use.pins if macros[component.master].pins.get(pin, (None,))[0] == "OUTPUT"]
+            moved = [pin for pin, net in use.pins.items() if pin not in outputs and not
+                     (TIE_NET.match(net) and int(TIE_NET.match(net).group(1)) == number)]
+            if not outputs and not moved:
+                failures.append(f"{name}: the change file (line {use.line}) connects no pin beyond the island's ties")
 
     # check that one tie of its own island and level drives each tie net, which reaches no other cell
     for net in layout.nets.values():
@@ -450,6 +452,7 @@ def main():
         return 1
     print(f"spare_report: release {spares.release}'s recipe of {len(spares.recipe)} cells an island"
           + (f", and {len(spares.root)} cells of the spare clock root" if spares.release == "1.4" else ""), flush=True)
+    failures += [f"island {number:03d}: {fault}" for number in sorted(islands) for fault in spares.recipe_faults(number)]
 
     # check every spare pin
     try:
@@ -461,6 +464,11 @@ def main():
     total = len(spares.cells())
     print(f"spare_report: {len(islands)} islands, {total} spare cells, "
           f"flops on {len(set(clock_of.values()))} clock nets")
+    newer = spares.release == "1.4"
+    running = newer and HI_NET in layout.nets and (ROOT_ENABLE, "D") in layout.nets[HI_NET].pins
+    if newer:
+        print(f"spare_report: spare clock {'running' if running else 'stopped'} "
+              f"(spare_clock_enable/D {'on' if running else 'off'} {HI_NET})")
     if args.eco:
         print(f"spare_report: {len(changes)} spare cells in use by the change file, "
               f"{len(moves) - len(unread)} of {len(moves)} moved pins checked")
@@ -475,7 +483,6 @@ def main():
         return 1
 
     # gather the cells, the islands and the cells in use
-    newer = spares.release == "1.4"
     rows, summary, used = [], [], []
     free = Counter()
     for number in sorted(islands):
@@ -500,9 +507,8 @@ def main():
         kinds = Counter(macros[c.master].role() for c in cells.values())
         clocks = sorted({clock_of[c.name] for c in cells.values() if c.name in clock_of})
         summary.append([f"{number:03d}", f"{(box[0] + box[2]) / 2:.1f}", f"{(box[1] + box[3]) / 2:.1f}",
-                        str(len(cells)), str(kinds["gate"]), str(kinds["flop"])]
-                       + ([str(kinds["clock gate"])] if newer else [])
-                       + [str(kinds["tie"]), " ".join(clocks) or "none"])
+                        str(len(cells)), str(kinds["gate"]), str(kinds["flop"]), str(kinds["tie"]),
+                        " ".join(clocks) or "none"])
     root_rows = [[name, c.master, f"{c.x:.2f}", f"{c.y:.2f}", c.orient, "; ".join(pins_of[name])]
                  for name, c in sorted(spares.root.items())]
     in_use = Counter(macros[layout.components[name].master].role() for name in changes)
@@ -525,9 +531,11 @@ def main():
                   "with the net on each pin that it connects.")
     intro += f" Each {other}input of an island's gates and flops is tied to the island's own tie cells"
     if newer:
-        intro += (f", and each {other}output is open. Each flop is clocked by its island's clock gate, which the spare "
-                  "clock gate at the core clock root feeds through the clock tree. Both gates hold their enables on "
-                  "ties, so the spare clock is stopped until a fix moves the enables that it needs to their high ties.")
+        intro += (f", and each {other}output is open. Each flop is clocked by the spare clock, which spare_clock_gate "
+                  "drives from the core clock root through a delay line and the clock tree. The gate's enable is "
+                  "spare_clock_enable, a flop on the ungated core clock: its data input on spare_clock_lo stops the "
+                  "spare clock, and a fix that uses a spare flop moves that input to spare_clock_hi. In this layout "
+                  f"the spare clock {'runs' if running else 'is stopped'}.")
     else:
         intro += f", each flop is clocked by a clock net of the design, and each {other}output is open."
     intro += " Locations are the placement origins of the DEF, in um."
@@ -543,15 +551,14 @@ def main():
                                "names for the cell's output.", 105)
         lines += [""] + simple_table(["Instance", "Cell", "Island", "Pins", "RTL signal"], used)
     lines += ["", "Islands", "=======", ""]
-    lines += simple_table(["Island", "Centre x", "Centre y", "Cells", "Gates", "Flops"]
-                          + (["Clock gates"] if newer else []) + ["Ties", "Clock nets"], summary)
+    lines += simple_table(["Island", "Centre x", "Centre y", "Cells", "Gates", "Flops", "Ties", "Clock nets"], summary)
     if newer:
         lines += ["", "Spare clock root", "================", ""]
         lines += simple_table(["Instance", "Cell", "x", "y", "Orientation", "Pins"], root_rows)
     lines += ["", "Cells", "=====", ""]
     lines += simple_table(["Instance", "Cell", "Island", "Use", "x", "y", "Orientation", "Pins"], rows)
     Path(args.out).write_text("\n".join(lines) + "\n")
-    clocking = "its island's clock gate" if newer else "a clock net"
+    clocking = "the spare clock" if newer else "a clock net"
     if args.eco:
         print(f"spare_report: PASS {len(changes)} spare cells in use as the change file gives, every other spare "
               f"input is on its island's tie or {clocking}, every other output is open; {free['gate']} gates and "
