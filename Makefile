@@ -468,10 +468,12 @@ pinout-bad:
 # Spare-cell islands of the final layout: their reach from the logic cells, the recipe and place of each
 # island, the spare clock of release 1.4's recipe, and the report of what each spare pin is tied to,
 # written to doc/spare_cells.rst. Both scripts read release 1.3's recipe and release 1.4's. SPARE_ECO is
-# the change file whose spares the layout uses (empty for a layout of other base layers), and
-# SPARE_SYNTH the synthesized netlist that the base layers were placed from.
+# the change file whose spares the layout uses (release 1.3.1's on the metal-only layout, none on base
+# layers), and SPARE_SYNTH the synthesized netlist that the base layers were placed from. The kinds of
+# gate counted for each unit are those that release 1.3.1's change used. Both targets read the layout
+# that $(BUILD) holds and never build one, so that they can run on a copy of another build's layout.
 SPARE_REACH_UM ?= 150
-SPARE_ECO ?= $(METAL_ECO_FILE)
+SPARE_ECO ?= $(if $(filter metal,$(LAYOUT)),$(METAL_ECO_FILE))
 SPARE_SYNTH ?= $(if $(filter metal,$(LAYOUT)),$(BASE_BUILD),$(BUILD))/synth/$(TOP).v
 SPARE_REACH = $(PYTHON) scripts/spare_reach.py --lef $(LEF_FILES) --fix-kinds $(METAL_ECO_FILE)
 SPARE_REPORT = $(PYTHON) scripts/spare_report.py --lef $(LEF_FILES)
@@ -480,11 +482,11 @@ SPARE_USE_1_4 := tests/cases/spare_use_1_4.eco
 
 .PHONY: spare-reach spare-report spare-reach-bad spare-report-bad spare-case-1.4
 
-spare-reach: $(BUILD)/final.def
+spare-reach:
 	$(SPARE_REACH) --def $(BUILD)/final.def --floorplan $(BUILD)/floorplan/floorplan.json --limit $(SPARE_REACH_UM) \
 	  --synth $(SPARE_SYNTH) $(if $(SPARE_ECO),--eco $(SPARE_ECO))
 
-spare-report: $(BUILD)/final.def
+spare-report:
 	$(SPARE_REPORT) --def $(BUILD)/final.def $(if $(SPARE_ECO),--eco $(SPARE_ECO)) --out doc/spare_cells.rst
 
 # The case of release 1.4's recipe must match its script. The same layout is also written without its
