@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
 }
 
 eco_extract metal_eco_before
-report_die_slack "release 1.3"
+report_die_slack "before the change"
 
 # Open the router's incremental session before the first connection changes, so that it sees every
 # touched net.
@@ -98,6 +98,7 @@ global_route -start_incremental
 set touched_nets {}
 set new_nets {}
 set used_cells {}
+set held_objects {}
 
 proc net_for { name line_number } {
   upvar new_nets new_nets
@@ -115,7 +116,8 @@ proc net_for { name line_number } {
 
 # Connect each spare cell. Its inputs leave the island's tie nets, and its output was open. The spares
 # and their tie nets are dont_touch, which forbids any change of their connections, so it is cleared on
-# what changes and set again afterwards.
+# what changes and set again afterwards. An input named with its own tie net (a spare flop's RESET_B) stays
+# as it is.
 foreach entry $cell_lines {
   lassign $entry line_number name pins
   set inst [find_object Inst $name]
@@ -137,6 +139,9 @@ foreach entry $cell_lines {
     if { $old != "NULL" } {
       if { [$old getName] ni [list spare_${island}_lo spare_${island}_hi] } {
         utl::error FLW 7809 "Line $line_number: [pin_name $iterm] is on [$old getName], not on its island's tie."
+      }
+      if { [$old getName] == $net_name } {
+        continue
       }
       $old setDoNotTouch 0
       $iterm disconnect
@@ -174,6 +179,15 @@ foreach entry $pin_lines {
     utl::error FLW 7814 "Line $line_number: $pin_path is on [$old getName], not on $old_name."
   }
   set net [net_for $new_name $line_number]
+
+  # Clear dont_touch where the root cells of the spare clock and their ties carry it, and set it again
+  # after routing.
+  foreach object [list $inst $old $net] {
+    if { [$object isDoNotTouch] } {
+      $object setDoNotTouch 0
+      lappend held_objects $object
+    }
+  }
   $iterm disconnect
   $iterm connect $net
   lappend touched_nets $old $net
@@ -213,9 +227,34 @@ foreach net $touched_nets {
     $net setDoNotTouch 1
   }
 }
-foreach inst $used_cells {
-  $inst setDoNotTouch 1
+foreach object [concat $used_cells $held_objects] {
+  $object setDoNotTouch 1
 }
+
+# check that every pin of the change sits on its named net
+proc check_pin { line_number inst pin name } {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if { $net == "NULL" || $net != [find_object Net $name] } {
+    utl::error FLW 7820 "Line $line_number: [pin_name $iterm] is on [expr {$net == "NULL" ? "no net" : [$net getName]}], not on $name."
+  }
+}
+set checked_pins 0
+foreach entry $cell_lines {
+  lassign $entry line_number name pins
+  foreach {pin net_name} $pins {
+    check_pin $line_number [find_object Inst $name] $pin $net_name
+    incr checked_pins
+  }
+}
+foreach entry $pin_lines {
+  lassign $entry line_number pin_path old_name new_name
+  set slash [string last / $pin_path]
+  check_pin $line_number [find_object Inst [string range $pin_path 0 [expr {$slash - 1}]]] \
+    [string range $pin_path [expr {$slash + 1}] end] $new_name
+  incr checked_pins
+}
+puts "metal eco: $checked_pins pins of the change on their named nets"
 
 # check that only wires changed
 set changed 0
@@ -246,14 +285,41 @@ puts "metal eco: [llength $used_cells] spare cells used, [llength $new_nets] new
 
 eco_extract metal_eco_after
 report_die_slack "after the change"
-foreach net $new_nets {
-  foreach iterm [$net getITerms] {
+
+# Report the worst paths through every input that the change connects. A pin whose cone ends at an open
+# output, or that sits on a tie, has no timed path.
+proc path_slack { pin min_max corner } {
+  set paths [find_timing_paths -through $pin -path_delay $min_max -corner $corner]
+  if { [llength $paths] == 0 } {
+    return none
+  }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+set change_inputs {}
+foreach entry $cell_lines {
+  lassign $entry line_number name pins
+  foreach {pin net_name} $pins {
+    set iterm [[find_object Inst $name] findITerm $pin]
     if { [$iterm isInputSignal] } {
-      set pin [get_pins [pin_name $iterm]]
-      puts "metal eco: through [pin_name $iterm], slow corner setup [format %.3f [get_property [lindex [find_timing_paths -through $pin -path_delay max -corner slow] 0] slack]] ns,\
-        fast corner hold [format %.3f [get_property [lindex [find_timing_paths -through $pin -path_delay min -corner fast] 0] slack]] ns"
+      lappend change_inputs $iterm
     }
   }
+}
+foreach entry $pin_lines {
+  set pin_path [lindex $entry 1]
+  set slash [string last / $pin_path]
+  lappend change_inputs [[find_object Inst [string range $pin_path 0 [expr {$slash - 1}]]] findITerm \
+    [string range $pin_path [expr {$slash + 1}] end]]
+}
+foreach iterm $change_inputs {
+  set pin [sta::db_to_sta $iterm]
+  set setup [path_slack $pin max slow]
+  if { $setup == "none" } {
+    puts "metal eco: through [pin_name $iterm], no timed path"
+    continue
+  }
+  puts "metal eco: through [pin_name $iterm], slow corner setup $setup ns,\
+    hold [path_slack $pin min typ] ns typical and [path_slack $pin min fast] ns fast"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_8_metal_eco_antennas.log
 
