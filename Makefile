@@ -343,6 +343,61 @@ $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds
 
 finish: $(BUILD)/final.gds
 
+# Trial of release 1.4's spare flops, which is never shipped and which make finish does not build. The
+# metal stage's script makes eco/trial_1_4.eco on $(BUILD)'s routed database of the timing ECO, in a flow
+# folder of its own under $(BUILD)/trial, and the finishing steps run as in the release, with $(BUILD)'s
+# seal ring. The change starts the spare clock and takes spare flops of the islands beside two units into
+# use. Each flop's clock latency is then reported beside that of its unit's registers, at the slow and
+# fast corners, in $(BUILD)/trial/spare_latency_*.tsv.
+TRIAL := $(BUILD)/trial
+TRIAL_ECO_FILE ?= eco/trial_1_4.eco
+TRIAL_RESULTS := $(TRIAL)/flow/results/ihp-sg13g2/$(TOP)/trial
+TRIAL_LOGS := $(TRIAL)/flow/logs/ihp-sg13g2/$(TOP)/trial
+TRIAL_FLOW = $(FLOW) BUILD_DIR=$(CURDIR)/$(TRIAL) FLOW_VARIANT=trial NUM_CORES=$(TOOL_THREADS)
+TRIAL_UNITS := line_monitor=u_core.u_clock_reset.u_line_monitor. device_engine=u_core.u_device_engine.
+TRIAL_CORNERS := slow fast
+
+.PHONY: trial trial-bad
+
+trial:
+	@test -f $(ECO_RESULTS)/5_route.odb || { echo "trial: $(ECO_RESULTS)/5_route.odb is missing, make eco builds it"; exit 1; }
+	@echo "trial: $(TRIAL_ECO_FILE) on the routed layout of $(BUILD)"
+	rm -rf $(TRIAL)
+	mkdir -p $(TRIAL_RESULTS) $(TRIAL)/floorplan $(TRIAL)/synth
+	cp $(BUILD)/floorplan/floorplan.* $(TRIAL)/floorplan/
+	cp $(SYNTH_NETLIST) $(TRIAL)/synth/$(TOP).v
+	cp $(ECO_RESULTS)/5_route.sdc $(TRIAL_RESULTS)/5_route.sdc
+	$(TRIAL_FLOW) RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=5_8_metal_eco \
+	  METAL_ECO_START=$(CURDIR)/$(ECO_RESULTS)/5_route.odb METAL_ECO_FILE=$(CURDIR)/$(TRIAL_ECO_FILE) \
+	  ECO_SDC=$(CURDIR)/constraints/$(TOP)_func.sdc run
+	test -f $(TRIAL_RESULTS)/5_route.odb
+	@echo "trial: metal fill, final database and GDS"
+	$(TRIAL_FLOW) SEAL_GDS=$(CURDIR)/$(BUILD)/sealring.gds FILL_CONFIG=$(CURDIR)/flow/fill.json \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@echo "trial: Activ and GatPoly fill"
+	klayout -zz -r flow/fill_front_end.py -rd input_gds=$(TRIAL_RESULTS)/6_final.gds \
+	  -rd floorplan_json=$(TRIAL)/floorplan/floorplan.json -rd output_gds=$(TRIAL)/filled.gds
+	cp $(TRIAL_RESULTS)/6_final.odb $(TRIAL)/final.odb
+	cp $(TRIAL_RESULTS)/6_final.def $(TRIAL)/final.def
+	cp $(TRIAL_RESULTS)/6_final.v $(TRIAL)/final.v
+	mv $(TRIAL)/filled.gds $(TRIAL)/final.gds
+	@echo "trial: clock latency of the spare flops in use"
+	for corner in $(TRIAL_CORNERS); do \
+	  $(TRIAL_FLOW) RUN_SCRIPT=$(CURDIR)/flow/spare_latency.tcl RUN_LOG_NAME_STEM=spare_latency_$$corner \
+	    SPARE_LATENCY_ODB=$(CURDIR)/$(TRIAL_RESULTS)/5_route.odb SPARE_LATENCY_CORNER=$$corner \
+	    SPARE_LATENCY_UNITS='$(TRIAL_UNITS)' SPARE_LATENCY_OUT=$(CURDIR)/$(TRIAL)/spare_latency_$$corner.tsv \
+	    ECO_SDC=$(CURDIR)/constraints/$(TOP)_func.sdc run > /dev/null \
+	    || { grep -E 'ERROR|Error' $(TRIAL_LOGS)/spare_latency_$$corner.log; exit 1; }; \
+	  test -f $(TRIAL)/spare_latency_$$corner.tsv; \
+	done
+	grep -h '^spare latency:' $(foreach corner,$(TRIAL_CORNERS),$(TRIAL_LOGS)/spare_latency_$(corner).log)
+
+# The stage must stop on the case's change file, whose moved pin names another net than its own.
+trial-bad:
+	@mkdir -p $(CHECK_WORK)
+	@$(call expect_failure,$(MAKE) --no-print-directory trial TRIAL_ECO_FILE=tests/cases/trial_wrong_net.eco \
+	  TRIAL=$(BUILD)/trial_bad,trial_bad,'FLW-7814' 'Line 3: spare_clock_enable/D is on spare_clock_lo')
+
 # Hand-off views: the GDS that DRC and LVS read, the abstract, the netlist, parasitics and a timing model
 # at each corner, and the constraints of both modes. Each corner's model is written in a session of its
 # own, since with several corners loaded the fast model takes slow delays.
