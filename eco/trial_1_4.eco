@@ -11,15 +11,16 @@
 # The enable flop loads 1 from the first core clock edge on, and the spare clock runs from then on.
 pin spare_clock_enable/D spare_clock_lo spare_clock_hi ; spare clock running
 
-# Line monitor, island 000: the tick prescaler, which has about 5 ns of setup slack at the slow corner.
-cell spare_i000_xor2 A=u_core.u_clock_reset.u_line_monitor.unit_ticks[1] B=u_core.u_clock_reset.u_line_monitor.unit_ticks[3] X=eco_line_ticks_xor ; unit_ticks[1] ^ unit_ticks[3]
-cell spare_i000_flop0 D=eco_line_ticks_xor RESET_B=spare_i000_hi Q=eco_line_flop0 ; unit_ticks[1] ^ unit_ticks[3], a cycle later
+# Line monitor, island 010: the tick prescaler, which has about 5 ns of setup slack at the slow corner. Of
+# the six islands within 150 um of the unit, this one's flops arrive nearest the unit's own registers.
+cell spare_i010_xor2 A=u_core.u_clock_reset.u_line_monitor.unit_ticks[1] B=u_core.u_clock_reset.u_line_monitor.unit_ticks[3] X=eco_line_ticks_xor ; unit_ticks[1] ^ unit_ticks[3]
+cell spare_i010_flop0 D=eco_line_ticks_xor RESET_B=spare_i010_hi Q=eco_line_flop0 ; unit_ticks[1] ^ unit_ticks[3], a cycle later
 
-# The line monitor's registers sit behind its root gate and an enable gate, and their clock arrives
-# 0.12 ns ahead of the spare flops' at the fast corner, so the direct path takes the weak buffer for hold.
-cell spare_i000_buf_weak A=u_core.u_clock_reset.u_line_monitor.unit_ticks[4] X=eco_line_ticks4 ; unit_ticks[4]
-cell spare_i000_flop1 D=eco_line_ticks4 RESET_B=spare_i000_hi Q=eco_line_flop1 ; unit_ticks[4], a cycle later
-cell spare_i000_and2 A=eco_line_flop0 B=eco_line_flop1 ; output open
+# Many of the line monitor's registers sit behind enable gates, and their clock arrives up to 0.23 ns ahead
+# of the spare flops' at the fast corner, so the direct path takes the weak buffer for hold.
+cell spare_i010_buf_weak A=u_core.u_clock_reset.u_line_monitor.unit_ticks[4] X=eco_line_ticks4 ; unit_ticks[4]
+cell spare_i010_flop1 D=eco_line_ticks4 RESET_B=spare_i010_hi Q=eco_line_flop1 ; unit_ticks[4], a cycle later
+cell spare_i010_and2 A=eco_line_flop0 B=eco_line_flop1 ; output open
 
 # Device engine, island 006: fetched words, with over 6 ns of setup slack.
 cell spare_i006_xor2 A=u_core.u_device_engine.fetch_data[49] B=u_core.u_device_engine.fetch_data[50] X=eco_device_fetch_xor ; fetch_data[49] ^ fetch_data[50]
