@@ -11,6 +11,7 @@ BUILD ?= build/$(TOP)
 LAYOUT ?= metal
 BASE_BUILD := build/release_1_3
 BASE_RTL := $(BASE_BUILD)/rtl
+BASE_ECO_RESULTS := $(BASE_BUILD)/flow/results/ihp-sg13g2/$(TOP)/eco
 METAL_RTL_PATCH := eco/release_1_3_1.patch
 METAL_ECO_FILE := eco/release_1_3_1.eco
 
@@ -68,11 +69,8 @@ endef
 
 all: finish timing picture check
 
-# Release 1.3's RTL, and its final layout, which is the start of the metal-only change and of the
-# frozen check. Release 1.2's layout is release 1.3's without the spare cells.
-RELEASE_1_2_BUILD := build/release_1_2
-
-.PHONY: base-rtl release-1.3 release-1.2
+# Release 1.3's RTL, checked against its file list. CI runs it, and the unit count reads it.
+.PHONY: base-rtl
 base-rtl:
 	rm -rf $(BASE_RTL).new
 	mkdir -p $(BASE_RTL).new
@@ -89,11 +87,67 @@ base-rtl-bad:
 	@$(call expect_failure,$(MAKE) --no-print-directory base-rtl BASE_RTL=$(CHECK_WORK)/base_rtl_bad \
 	  METAL_RTL_PATCH=tests/cases/base_rtl_partial.patch,base_rtl_bad,'usb_line_monitor.sv: FAILED')
 
-release-1.3: base-rtl
-	$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_DIR=$(BASE_RTL) LAYOUT=base finish
+# Released layouts. Release 1.3.1 (run 77), and releases 1.3 and 1.2 as that commit rebuilds them, come
+# from its own tree and flow scripts, exported into build/release_1_3_1/src, so that later changes to
+# flow/ leave them as they were signed off. Each layout folder holds the files that other targets read,
+# under the names of build/tortona. The tree is exported and built again only when the commit changes.
+RELEASE_COMMIT := 4f6ef7ec3d4602f76cb5ebc0f6f769ebae3d8b03
+RELEASE_1_3_1_BUILD := build/release_1_3_1
+RELEASE_1_2_BUILD := build/release_1_2
+RELEASE_SOURCE := $(RELEASE_1_3_1_BUILD)/src
+RELEASE_FILES := final.gds final.odb final.v synth/$(TOP).v
 
-release-1.2: base-rtl
-	$(MAKE) --no-print-directory BUILD=$(RELEASE_1_2_BUILD) RTL_DIR=$(BASE_RTL) LAYOUT=base SPARE_CELLS=0 finish
+# Run the commit's own make without the variables given to this one, so that its default threads and
+# folders hold and the layout repeats exactly. Flags such as -n still pass.
+RELEASE_MAKE = MAKEFLAGS="$${MAKEFLAGS%%-- *}" env -u BUILD -u LAYOUT -u SPARE_CELLS -u TOOL_THREADS -u PNR_FLOW_ARGS \
+	$(MAKE) --no-print-directory -C $(RELEASE_SOURCE)
+
+# Copy a layout of the exported tree: its folder there, the folder here, the floorplan folder there.
+define release_copy
+rm -rf $(2)/floorplan $(2)/final.def
+mkdir -p $(2)
+cd $(RELEASE_SOURCE)/build/$(1) && cp --parents $(RELEASE_FILES) $(CURDIR)/$(2)/
+cp -r $(RELEASE_SOURCE)/build/$(3) $(2)/floorplan
+cp $(RELEASE_SOURCE)/build/$(1)/final.def $(2)/final.def.new
+mv $(2)/final.def.new $(2)/final.def
+sha256sum $(2)/final.def
+endef
+
+$(RELEASE_1_3_1_BUILD)/commit: FORCE
+	@mkdir -p $(@D)
+	@echo $(RELEASE_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "release: commit $(RELEASE_COMMIT)"; fi
+
+$(RELEASE_SOURCE)/Makefile: $(RELEASE_1_3_1_BUILD)/commit
+	@echo "release: exporting $(RELEASE_COMMIT) into $(RELEASE_SOURCE)"
+	rm -rf $(RELEASE_SOURCE)
+	mkdir -p $(RELEASE_SOURCE)
+	git archive $(RELEASE_COMMIT) | tar -x -m -C $(RELEASE_SOURCE)
+
+$(RELEASE_1_3_1_BUILD)/final.def: $(RELEASE_SOURCE)/Makefile
+	@echo "release-1.3.1: make finish in $(RELEASE_SOURCE)"
+	$(RELEASE_MAKE) finish
+	$(call release_copy,tortona,$(RELEASE_1_3_1_BUILD),tortona/metal/floorplan)
+
+# Release 1.3's folder also takes the routed database, constraints and seal ring that the metal-only
+# stage of LAYOUT = metal starts from.
+$(BASE_BUILD)/final.def: $(RELEASE_SOURCE)/Makefile
+	@echo "release-1.3: make release-1.3 in $(RELEASE_SOURCE)"
+	$(RELEASE_MAKE) release-1.3
+	mkdir -p $(BASE_ECO_RESULTS)
+	cp $(RELEASE_SOURCE)/$(BASE_ECO_RESULTS)/5_route.odb $(RELEASE_SOURCE)/$(BASE_ECO_RESULTS)/5_route.sdc $(BASE_ECO_RESULTS)/
+	cp $(RELEASE_SOURCE)/$(BASE_BUILD)/eco.def $(RELEASE_SOURCE)/$(BASE_BUILD)/sealring.gds $(BASE_BUILD)/
+	$(call release_copy,release_1_3,$(BASE_BUILD),release_1_3/floorplan)
+
+$(RELEASE_1_2_BUILD)/final.def: $(RELEASE_SOURCE)/Makefile
+	@echo "release-1.2: make release-1.2 in $(RELEASE_SOURCE)"
+	$(RELEASE_MAKE) release-1.2
+	$(call release_copy,release_1_2,$(RELEASE_1_2_BUILD),release_1_2/floorplan)
+
+.PHONY: release-1.3.1 release-1.3 release-1.2
+release-1.3.1: $(RELEASE_1_3_1_BUILD)/final.def
+release-1.3: $(BASE_BUILD)/final.def
+release-1.2: $(RELEASE_1_2_BUILD)/final.def
 
 # synthesis
 $(eval $(call stamp,synth,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES),$(SYNTH_TOP)))
@@ -309,7 +363,6 @@ else
 # run as in release 1.3, from the database that they fill, with release 1.3's seal ring. The stage runs
 # in a flow folder of its own, with release 1.3's floorplan files.
 METAL := $(BUILD)/metal
-BASE_ECO_RESULTS := $(BASE_BUILD)/flow/results/ihp-sg13g2/$(TOP)/eco
 METAL_RESULTS := $(METAL)/flow/results/ihp-sg13g2/$(TOP)/metal
 METAL_FLOW = $(FLOW) BUILD_DIR=$(CURDIR)/$(METAL) FLOW_VARIANT=metal
 METAL_SCRIPTS := flow/config.mk flow/metal_eco.tcl flow/eco_timing.tcl flow/extract.tcl $(FINISH_SCRIPTS) $(CONSTRAINTS)

@@ -760,8 +760,9 @@ A fix is made on the routed database, never by placing or routing the die again:
 
 Release 1.3.1 is made so. ``eco/release_1_3_1.eco`` lists each spare cell that the change uses, with
 the net on each of its pins, and each pin of the layout's own cells that moves to another net, with the
-RTL signal that each net carries. ``make finish`` rebuilds release 1.3's layout (``make release-1.3``,
-from ``rtl/`` with ``eco/release_1_3_1.patch`` taken back), applies the file to its routed database,
+RTL signal that each net carries. ``make finish`` takes release 1.3's layout (``make release-1.3``, which
+commit 4f6ef7e rebuilds in a tree of its own from its ``rtl/`` with ``eco/release_1_3_1.patch`` taken
+back), applies the file to its routed database,
 routes only the touched nets, fills and writes the GDS. The stage fails if a pin is not on the net that
 the file names, if a spare input leaves its tie without a word in the file, or if any cell is added,
 removed, moved or resized. The change uses 14 spare gates of islands 050, 052, 061, 071 and 072 and no

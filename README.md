@@ -23,7 +23,7 @@ a 512x32 replay SRAM and a 64x64 endpoint state SRAM), 109 islands of spare cell
 | 1.3 | f576ea4 | 69 | SIGNOFF PASS, release bars | spare-cell islands, the RTL in `rtl/`, a metal-only trial, the kit's extra DRC rules on 1.2 and 1.3 |
 | 1.3.1 | 4f6ef7e | 77 | SIGNOFF PASS, release bars | metal only: the far die's remote wake and its device's recovery, on 14 spare gates |
 
-Earlier releases build from their commits: `git checkout d8fde52 && make signoff` for release 1.1, `git checkout 5e3bbf4 && make signoff` for release 1.2 and `git checkout f576ea4 && make signoff` for release 1.3. From this commit, `make release-1.3` rebuilds release 1.3's layout (the same `final.def`, `final.v` and `final.odb`, and a GDS equal but for its time stamps, run 72) and `make release-1.2` release 1.2's.
+Earlier releases build from their commits: `git checkout d8fde52 && make signoff` for release 1.1, `git checkout 5e3bbf4 && make signoff` for release 1.2 and `git checkout f576ea4 && make signoff` for release 1.3. `make release-1.3.1` rebuilds release 1.3.1's layout from commit 4f6ef7e itself: it exports that commit into `build/release_1_3_1/src`, runs its own `make finish` there with its own scripts and thread settings, and copies the final DEF, GDS, database and netlist, the synthesized netlist and the floorplan folder to `build/release_1_3_1` (final.def sha256 3eddf50b1da36fa6, as run 77, in about 6 minutes). `make release-1.3` and `make release-1.2` run that tree's own targets of the same names and copy their layouts to `build/release_1_3` and `build/release_1_2` (4ad6176073cb35fe and 257fb316e388cff6, as in runs/23_spare_flop_cost.rst). Later changes to `flow/` therefore leave the released layouts as they were, and the tree is exported and built again only when the commit named in the Makefile changes.
 
 ## What release 1.3.1 changes
 
@@ -140,6 +140,7 @@ IHP SG13G2 kit at `$PDK_ROOT`, Verilator, KLayout's Python module, Python 3 and 
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: sign-off of the lock, design, testbench, coverage and mutants; the testbench from random start values in both roles and its bad case; the bank order check and its bad case; release 1.3's RTL from the patch, checked against its file list, and its bad case; synthesis to placement with the spare-cell islands and its checks (no unconstrained endpoint, no unmatched constraint, legal SRAMs, connected supplies); equivalence of the placed netlist with the RTL; early sign-off of the placed design; the floorplan and scan check and its bad case; the bad cases of the split-net check, the spare-cell reach check, the spare-cell report and the spare-flop cost script |
 | `make finish` | release 1.3's layout (`make release-1.3`: synthesis, floorplan with the spare-cell islands, placement with scan, clock trees, routing, the timing ECO with its split-net repair and the GDS, about 6 minutes), the synthesis of `rtl/`, and the metal-only change of `eco/release_1_3_1.eco` on release 1.3's routed database with its fill and GDS (about 2 minutes) |
+| `make release-1.3.1`, `make release-1.3`, `make release-1.2` | the released layouts, rebuilt by commit 4f6ef7e's own make in `build/release_1_3_1/src` |
 | `make signoff` | the whole sign-off of release 1.3.1 with release 1.3's layout as the frozen start, the project's own checks on the final netlist and the power ratios (outside CI); `RELEASE=1` runs the command with the release bars |
 | `make spare-reach`, `make spare-report` | every logic cell's distance to the nearest island and each unit's free and used spares within reach, and the spare-cell report `doc/spare_cells.rst`, from the final DEF and the change file |
 | `make spare-cost` | the spare flops' clock skew over timed register pairs, hold buffers by launching and capturing unit and power split, on release 1.2's and 1.3's layouts |
