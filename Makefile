@@ -724,7 +724,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.png
 	test $$failed -eq 0
 
 # RELEASE=1 runs the command with the release bars, under which nothing may stay open.
-signoff-command: $(BUILD)/final.gds release-1.3
+signoff-command: $(BUILD)/final.gds release-1.3.1
 	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(RELEASE)),--release)
 
 # Standard-cell power of the idle and partial workloads against full load, each from the sign-off

@@ -2,7 +2,9 @@ include = "signoff/tortona.limits.toml"
 name = "tortona"
 design = "design.json"
 
+# the layout folder, which a run can change with -D layout=FOLDER
 [vars]
+layout = "build/tortona"
 workload = "workload"
 window_start = "workload_start_ns"
 window_end = "workload_end_ns"
@@ -12,17 +14,17 @@ power_corner = "typ_1p20V_25C"
 patience = 4
 
 [files]
-synth = "build/tortona/synth/tortona.v"
-def = "build/tortona/final.def"
-gds = "build/tortona/final.gds"
+synth = "$layout/synth/tortona.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
-# Release 1.3.1 changes release 1.3's metal and via layers alone. Every cell of release 1.3, fill cells
-# too, keeps its master and place, and with them the package, the pinout and the die. make rebuilds
-# release 1.3's layout from its RTL, which is rtl/ with the change's patch taken back.
+# Release 1.4 builds new base layers, and keeps release 1.3.1's pad ring, pins, pin order and die, so
+# that it fits the same package and board. make release-1.3.1 rebuilds release 1.3.1's layout from its
+# own commit.
 [frozen]
-start = "build/release_1_3/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.3.1 is a metal-only revision of release 1.3 on the same base layers, package, pinout and die"
+start = "build/release_1_3_1/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 keeps release 1.3.1's package, pads, pin order and die on new base layers"
 
 # the kit's cells with its pad ring, since the layout holds pads and bond pads
 [platform]
