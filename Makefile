@@ -761,33 +761,44 @@ power-ratio-bad:
 clean:
 	rm -rf $(BUILD)
 
-# Cost of the spare flops: core clock skew over register pairs, hold buffers by unit and slow-corner power
-# of release 1.2's layout against release 1.3's. Each layout is timed in a session of its own with the
-# ECO stage's extraction, and power takes the activity that the sign-off power check wrote for that
-# layout's full-load workload (make power-workloads writes it under $(POWER_WORK)/workload/activity).
-SPARE_COST_BEFORE ?= build/release_1_2
-SPARE_COST_AFTER ?= build/release_1_3
-SPARE_COST_ACTIVITY_BEFORE ?= $(SPARE_COST_BEFORE)/power/workload/activity/activity.tcl
-SPARE_COST_ACTIVITY_AFTER ?= $(POWER_WORK)/workload/activity/activity.tcl
+# Cost of the spare flops: core clock skew over register pairs, hold buffers by unit, each spare flop's
+# clock latency beside the nearest unit's registers, and slow-corner power, of release 1.3.1's layout
+# against release 1.4's. The full-load activity of each layout comes from sign-off's power check, which
+# the target runs on that layout, and each layout is then timed in a session of its own with the ECO
+# stage's extraction.
+SPARE_COST_BEFORE ?= $(RELEASE_1_3_1_BUILD)
+SPARE_COST_AFTER ?= build/tortona
 SPARE_COST_WORK ?= build/spare_cost
 SPARE_COST = $(PYTHON) scripts/spare_cost.py
+SPARE_COST_FILES := final.odb final.def final.gds synth/$(TOP).v floorplan/floorplan.mk floorplan/floorplan.tcl
+
+spare_cost_power = rm -rf $(SPARE_COST_WORK)/$(1)/power && mkdir -p $(SPARE_COST_WORK)/$(1) && \
+	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --only power --out $(SPARE_COST_WORK)/$(1)/power -D layout=$(2) \
+	  -D workload=workload -D window_start=workload_start_ns -D window_end=workload_end_ns -D power_corner=$(POWER_CORNER) \
+	  > $(SPARE_COST_WORK)/$(1)/power.log 2>&1
 
 spare_cost_layout = mkdir -p $(SPARE_COST_WORK)/$(1)/floorplan && \
 	cp $(2)/floorplan/floorplan.mk $(2)/floorplan/floorplan.tcl $(SPARE_COST_WORK)/$(1)/floorplan/ && \
 	$(FLOW) BUILD_DIR=$(abspath $(SPARE_COST_WORK)/$(1)) FLOW_VARIANT=spare_cost NUM_CORES=$(TOOL_THREADS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/spare_cost.tcl RUN_LOG_NAME_STEM=spare_cost SPARE_COST_ODB=$(abspath $(2)/final.odb) \
-	  SPARE_COST_SDC=$(CURDIR)/constraints/$(TOP)_func.sdc SPARE_COST_ACTIVITY=$(abspath $(3)) \
+	  SPARE_COST_SDC=$(CURDIR)/constraints/$(TOP)_func.sdc \
+	  SPARE_COST_ACTIVITY=$(abspath $(SPARE_COST_WORK)/$(1)/power/activity/activity.tcl) \
 	  SPARE_COST_OUT=$(abspath $(SPARE_COST_WORK)/$(1)/dump) run > $(SPARE_COST_WORK)/$(1).log 2>&1
 
 .PHONY: spare-cost spare-cost-layouts spare-cost-bad
 
-spare-cost-layouts:
-	@for file in $(SPARE_COST_BEFORE)/final.odb $(SPARE_COST_AFTER)/final.odb $(SPARE_COST_ACTIVITY_BEFORE) \
-	  $(SPARE_COST_ACTIVITY_AFTER); do test -f $$file || { echo "spare-cost: FAIL $$file is missing"; exit 1; }; done
-	@echo "spare-cost: timing both layouts side by side, logs in $(SPARE_COST_WORK)"
+spare-cost-layouts: $(if $(filter $(RELEASE_1_3_1_BUILD),$(SPARE_COST_BEFORE) $(SPARE_COST_AFTER)),release-1.3.1)
+	@for file in $(foreach layout,$(SPARE_COST_BEFORE) $(SPARE_COST_AFTER),$(addprefix $(layout)/,$(SPARE_COST_FILES))); do \
+	  test -f $$file || { echo "spare-cost: FAIL $$file is missing"; exit 1; }; done
+	@echo "spare-cost: full-load power of both layouts side by side, logs in $(SPARE_COST_WORK)"
+	{ $(call spare_cost_power,before,$(SPARE_COST_BEFORE)); } & before=$$!; \
+	{ $(call spare_cost_power,after,$(SPARE_COST_AFTER)); } & after=$$!; \
+	failed=0; wait $$before || failed=1; wait $$after || failed=1; \
+	tail -n 2 $(SPARE_COST_WORK)/before/power.log $(SPARE_COST_WORK)/after/power.log; test $$failed -eq 0
+	@echo "spare-cost: timing both layouts side by side"
 	rm -rf $(SPARE_COST_WORK)/before/dump $(SPARE_COST_WORK)/after/dump
-	{ $(call spare_cost_layout,before,$(SPARE_COST_BEFORE),$(SPARE_COST_ACTIVITY_BEFORE)); } & before=$$!; \
-	{ $(call spare_cost_layout,after,$(SPARE_COST_AFTER),$(SPARE_COST_ACTIVITY_AFTER)); } & after=$$!; \
+	{ $(call spare_cost_layout,before,$(SPARE_COST_BEFORE)); } & before=$$!; \
+	{ $(call spare_cost_layout,after,$(SPARE_COST_AFTER)); } & after=$$!; \
 	failed=0; wait $$before || failed=1; wait $$after || failed=1; \
 	tail -n 3 $(SPARE_COST_WORK)/before.log $(SPARE_COST_WORK)/after.log; test $$failed -eq 0
 
@@ -795,11 +806,22 @@ spare-cost: spare-cost-layouts
 	$(SPARE_COST) --before $(SPARE_COST_WORK)/before/dump --after $(SPARE_COST_WORK)/after/dump \
 	  --out $(SPARE_COST_WORK)/spare_cost.txt
 
-# The report must fail on the case's dumps: release 1.2's lists no register and no hold buffer, and
-# release 1.3's holds no spare cell, a hold skew report cut short and a power figure that is not a number.
+# The report must fail on the first pair of dumps: the earlier lists no register and no hold buffer, and
+# the later holds no spare cell, a hold skew report cut short and a power figure that is not a number. On
+# the second pair it must fail on the later layout's spare clock alone: a unit register on an island clock,
+# an island gate and a spare flop off the spare clock, and a spare flop that no clock reaches with the
+# spare clock gates on.
 spare-cost-bad:
 	@mkdir -p $(CHECK_WORK)
 	@$(call expect_failure,$(SPARE_COST) --before tests/cases/spare_cost/before --after tests/cases/spare_cost/after \
 	  --out $(CHECK_WORK)/spare_cost_bad.txt,spare_cost_bad,\
 	  'FAIL before: no register on core_clk' 'FAIL before: no hold buffers' 'FAIL after: power.tsv line 3' \
 	  'FAIL after: skew_hold.rpt: no skew' 'FAIL after: no spare cells')
+	@$(call expect_failure,$(SPARE_COST) --before tests/cases/spare_cost/unit_clock \
+	  --after tests/cases/spare_cost/spare_clock --out $(CHECK_WORK)/spare_clock_bad.txt,spare_clock_bad,\
+	  'FAIL after: register u_core.u_host_engine.wake on the spare clock' \
+	  'FAIL after: spare_i001_cgate: clock not from spare_clock_gate' \
+	  'FAIL after: spare_i000_flop1: clock from u_core.u_clock_reset.u_host_engine_gate.u_cell' \
+	  'FAIL after: spare_i000_flop0: no clock at its clock pin')
+	@! grep 'FAIL before' $(CHECK_WORK)/spare_clock_bad.log || \
+	  { echo "spare_clock_bad: the earlier layout failed, though its spare flop hangs on a unit clock as release 1.3.1's do"; exit 1; }

@@ -102,29 +102,46 @@ puts $summary "instances\t$instances"
 puts "spare cost: connections of $instances instances written"
 
 # Take the late arrival of the rising edge at each register's and clock gate's clock pin, which is the
-# active edge of every register cell in use.
-set clock_pins [open $out/clock_pins.tsv w]
-set registers 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { [dict get $kinds $master] ni {register memory clock_gate} || ![dict exists $clock_ports $master] } {
-    continue
-  }
-  set kind [dict get $kinds $master]
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] == "NULL" || [[$iterm getMTerm] getName] ni [dict get $clock_ports $master] } {
+# active edge of every register cell in use. A pin that no clock reaches gives -INF.
+proc write_clock_pins { path pattern kinds clock_ports } {
+  set clock_pins [open $path w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![regexp $pattern [$inst getName]] || [dict get $kinds $master] ni {register memory clock_gate}
+         || ![dict exists $clock_ports $master] } {
       continue
     }
-    set pin [sta::db_to_sta $iterm]
-    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
-    puts $clock_pins [join [list [$inst getName] [[$iterm getMTerm] getName] $kind [join $clocks ,] \
-      [get_property $pin is_register_clock] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] \t]
-    incr registers
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] == "NULL" || [[$iterm getMTerm] getName] ni [dict get $clock_ports $master] } {
+        continue
+      }
+      set pin [sta::db_to_sta $iterm]
+      set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+      puts $clock_pins [join [list [$inst getName] [[$iterm getMTerm] getName] [dict get $kinds $master] [join $clocks ,] \
+        [get_property $pin is_register_clock] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] \t]
+      incr count
+    }
   }
+  close $clock_pins
+  return $count
 }
-close $clock_pins
+
+set registers [write_clock_pins $out/clock_pins.tsv {} $kinds $clock_ports]
 puts $summary "clock_pins\t$registers"
 puts "spare cost: $registers clock pins of registers, SRAMs and clock gates"
+
+# place of each register, SRAM and clock gate, at the centre of its box in um
+set places [open $out/places.tsv w]
+set micron [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if { [dict get $kinds [[$inst getMaster] getName]] in {register memory clock_gate} } {
+    set box [$inst getBBox]
+    puts $places [join [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]] \t]
+  }
+}
+close $places
 
 # the timer's own skew of the core clock
 report_clock_skew -setup -clock core_clk -digits 4 > $out/skew_setup.rpt
@@ -214,6 +231,30 @@ foreach inst [sta::network_leaf_instances] {
   puts $power [join [list [get_full_name $inst] [get_property $inst ref_name] {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
 }
 close $power
+
+# The spare clock's root gate and island gates have GATE tied low, and the timer takes the tie as a
+# constant that stops the clock below them. Their workload activity is written, then GATE is set to 1
+# and the spare cells' clock pins are read again, as a fix that switches the spare clock on would run
+# them. Power and every figure above stay as the base layers run.
+set spare_gates [open $out/spare_gates.tsv w]
+set gates 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![regexp {^spare_(clock_gate|i[0-9]{3}_cgate)$} $name] } {
+    continue
+  }
+  if { [dict exists $activity $name.GCLK] } {
+    puts $spare_gates [join [list $name {*}[dict get $activity $name.GCLK]] \t]
+  } else {
+    puts $spare_gates [join [list $name - -] \t]
+  }
+  set_case_analysis 1 [get_pins $name/GATE]
+  incr gates
+}
+close $spare_gates
+puts $summary "spare_clock_gates\t$gates"
+set spare_pins [write_clock_pins $out/spare_clock.tsv {^spare_} $kinds $clock_ports]
+puts "spare cost: GATE set to 1 on $gates spare clock gates, $spare_pins spare clock pins read again"
 puts $summary "complete\t1"
 close $summary
 puts "spare cost: written to $out"

@@ -8,9 +8,15 @@ import time
 from collections import Counter, defaultdict
 from pathlib import Path
 
+import numpy
+
 CLOCK = "core_clk"
-SPARE = re.compile(r"spare_i\d{3}_")
+SPARE = re.compile(r"spare_(i\d{3}_|clock_)")
+ISLAND_GATE = re.compile(r"spare_i\d{3}_cgate$")
+SPARE_ROOT = "spare_clock_gate"
+SPARE_ROOT_CELLS = (SPARE_ROOT, "spare_clock_tielo", "spare_clock_tiehi")
 HOLD = re.compile(r"hold\d+$")
+SUBUNITS = (("u_core.u_clock_reset.u_line_monitor.", "line_monitor"), ("u_core.u_utmi_port.u_line_control.", "line_control"))
 COMBINATIONAL = ("buffer", "inverter", "logic")
 CLOCK_CELLS = ("buffer", "inverter", "clock_gate")
 TOP_PAIRS = 10
@@ -39,6 +45,14 @@ def instance_unit(instance):
     if len(parts) > 1 and parts[0] == "u_core" and parts[1].startswith("u_"):
         return parts[1][2:]
     return "pads/top"
+
+
+def near_unit(instance):
+    """Unit of an instance for the nearest-unit table, with the line monitor and line control apart"""
+    for prefix, unit in SUBUNITS:
+        if instance.startswith(prefix):
+            return unit
+    return instance_unit(instance)
 
 
 def rows(path, fields, numbers=()):
@@ -160,9 +174,10 @@ class Layout:
             if first and late >= self.periods[first] / 2:
                 late -= self.periods[first] / 2
                 self.negative_edge += first == CLOCK
-            if register == "1" and first:
+            if register == "1":
                 self.clock_of[instance] = first
-                self.any_latency[instance] = late
+                if first:
+                    self.any_latency[instance] = late
             if CLOCK not in clocks.split(","):
                 continue
             if register == "1":
@@ -171,6 +186,7 @@ class Layout:
                 self.clock_gates[instance] = late
         self.spare_flops = sorted(name for name in self.clock_of if SPARE.match(name))
         self.spare_cells = sorted(name for name in self.master if SPARE.match(name))
+        self.spare_gate_count = int(self.summary.get("spare_clock_gates", ["0"])[0])
 
         # Check the rest each on its own, so that one run names every fault of the dump.
         self.problems = []
@@ -195,11 +211,46 @@ class Layout:
                 self.skew[sense] = clock_skew_report(folder / f"skew_{sense}.rpt")
             except DumpError as error:
                 self.problems.append(str(error))
+        self.place = {}
+        try:
+            self.place = {plain(parts[0]): (parts[1], parts[2]) for parts in rows(folder / "places.tsv", 3, (1, 2))}
+        except DumpError as error:
+            self.problems.append(str(error))
+
+        # Spare clock pins with the spare clock gates on, and the workload activity at each gate's output
+        self.spare_on, self.spare_gates_on, self.gate_activity = {}, {}, {}
+        try:
+            for instance, pin, kind, clocks, register, late, _ in rows(folder / "spare_clock.tsv", 7, (5, 6)):
+                first = clocks.split(",")[0]
+                if not first:
+                    continue
+                if first not in self.periods:
+                    raise DumpError(f"spare_clock.tsv: {instance} is on {first}, which summary.txt gives no period")
+                if late >= self.periods[first] / 2:
+                    late -= self.periods[first] / 2
+                if register == "1":
+                    self.spare_on[plain(instance)] = (first, late)
+                elif kind == "clock_gate":
+                    self.spare_gates_on[plain(instance)] = (first, late)
+            for parts in rows(folder / "spare_gates.tsv", 3, (1, 2)):
+                self.gate_activity[plain(parts[0])] = (parts[1], parts[2])
+        except DumpError as error:
+            self.problems.append(str(error))
+        if len(self.gate_activity) != self.spare_gate_count:
+            self.problems.append(f"summary.txt gives {self.spare_gate_count} spare clock gates, "
+                                 f"spare_gates.tsv {len(self.gate_activity)}")
 
 
-def launch_cones(layout):
+def core_latency(layout, spares):
+    """Latency of the core clock registers, and with spares that of the spare flops with the spare clock on"""
+    latency = {name: value for name, value in layout.latency.items() if not SPARE.match(name)}
+    if spares:
+        latency.update({name: value for name, (clock, value) in layout.spare_on.items() if clock == CLOCK})
+    return latency
+
+
+def launch_cones(layout, launch):
     """For each net, the earliest and latest launching register latency that reaches it through combinational cells"""
-    launch = {name: latency for name, latency in layout.latency.items() if not SPARE.match(name)}
     value = {}
     state = {}
     loops = 0
@@ -255,17 +306,19 @@ def launch_cones(layout):
     return value, loops
 
 
-def core_skew(layout):
-    """Worst pairs of launching and capturing registers on the core clock, both signs"""
-    cones, loops = launch_cones(layout)
-    captures = {"register": layout.latency, "clock gate enable": layout.clock_gates}
+def core_skew(layout, spares):
+    """Worst pairs of launching and capturing registers on the core clock, both signs, with or without the spare flops"""
+    registers = core_latency(layout, spares)
+    gates = {name: value for name, value in layout.clock_gates.items() if not SPARE.match(name)}
+    if spares:
+        gates.update({name: value for name, (clock, value) in layout.spare_gates_on.items() if clock == CLOCK})
+    cones, loops = launch_cones(layout, registers)
+    captures = {"register": registers, "clock gate enable": gates}
     result = {"loops": loops}
     for group, latencies in captures.items():
         late_launch, early_launch = [], []
         idle = 0
         for capture, latency in latencies.items():
-            if SPARE.match(capture):
-                continue
             latest = earliest = None
             for pin, net in layout.inputs[capture]:
                 port = layout.ports[layout.master[capture]].get(pin)
@@ -283,22 +336,70 @@ def core_skew(layout):
             early_launch.append(earliest)
         late_launch.sort(reverse=True)
         early_launch.sort(reverse=True)
-        result[group] = {"launch_later": late_launch[:TOP_PAIRS], "capture_later": early_launch[:TOP_PAIRS],
-                         "captures": len(late_launch), "idle": idle}
+        result[group] = {"launch_later": late_launch, "capture_later": early_launch, "captures": len(late_launch),
+                         "idle": idle, "latency": latencies}
     return result
 
 
 def spare_roles(layout):
     """Spare flops that drive a net or whose inputs reach back to a register"""
-    cones, _ = launch_cones(layout)
+    cones, _ = launch_cones(layout, core_latency(layout, False))
     driving = [name for name in layout.spare_flops if layout.outputs.get(name)]
     fed = [name for name in layout.spare_flops
            if any(cones.get(net) for pin, net in layout.inputs[name] if not layout.ports[layout.master[name]][pin][2])]
     return driving, fed
 
 
+def is_clock_pin(layout, instance, pin):
+    port = layout.ports[layout.master[instance]].get(pin)
+    return bool(port and port[2])
+
+
+def spare_clock(layout):
+    """The spare clock below its root gate: tree cells, island gates, the spare flops reached, and its faults"""
+    islands = sorted(name for name in layout.master if ISLAND_GATE.match(name))
+    if SPARE_ROOT not in layout.master and not islands:
+        return None
+    faults = []
+    if SPARE_ROOT not in layout.master:
+        faults.append(f"{len(islands)} island clock gates but no {SPARE_ROOT}")
+    elif layout.kinds.get(layout.master[SPARE_ROOT]) != "clock_gate":
+        faults.append(f"{SPARE_ROOT} is a {layout.master[SPARE_ROOT]}, not a clock gate")
+    tree, gates, flops = set(), set(), set()
+    pending = list(layout.outputs.get(SPARE_ROOT, ()))
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in layout.loads.get(net, ()):
+            kind = layout.kinds.get(layout.master.get(instance))
+            if instance in layout.clock_of and is_clock_pin(layout, instance, pin):
+                if SPARE.match(instance):
+                    flops.add(instance)
+                else:
+                    faults.append(f"register {instance} on the spare clock")
+            elif kind in ("buffer", "inverter"):
+                tree.add(instance)
+                pending += layout.outputs.get(instance, [])
+            elif kind == "clock_gate" and ISLAND_GATE.match(instance) and is_clock_pin(layout, instance, pin):
+                gates.add(instance)
+                pending += layout.outputs.get(instance, [])
+            else:
+                faults.append(f"{instance}/{pin} on spare clock net {net}")
+    faults += [f"{gate}: clock not from {SPARE_ROOT}" for gate in islands if gate not in gates]
+    for name in layout.spare_flops:
+        if name not in flops:
+            faults.append(f"{name}: clock from {gate_above(layout, name)}, not from an island gate under {SPARE_ROOT}")
+        elif not ISLAND_GATE.match(gate_above(layout, name)):
+            faults.append(f"{name}: clock from {gate_above(layout, name)}, not from an island gate")
+    return {"tree": tree, "gates": gates, "flops": flops, "faults": faults}
+
+
 def clock_network(layout):
-    """Clock cells above the register clock pins, each with the spare flops' share of the clock pin capacitance below it"""
+    """Clock cells above the register clock pins, each with the spare flops' share of the clock pin capacitance below it.
+    Below the spare clock's root gate only its own clock pin counts, since the gate stops the clock."""
     register_pins = set()
     for name in layout.clock_of:
         for pin, net in layout.inputs[name]:
@@ -337,7 +438,7 @@ def clock_network(layout):
             return share[net]
         spare = total = 0.0
         for instance, pin in layout.loads.get(net, ()):
-            if (instance, pin) in register_pins:
+            if (instance, pin) in register_pins or (instance == SPARE_ROOT and is_clock_pin(layout, instance, pin)):
                 cap = layout.ports[layout.master[instance]][pin][1]
                 total += cap
                 spare += cap if SPARE.match(instance) else 0.0
@@ -379,9 +480,10 @@ def gate_above(layout, instance, direct=False):
     return "-"
 
 
-def power_groups(layout, clock_share):
-    """Power in W by group: spare flops, other spare cells, clock cells, hold buffers, the rest"""
+def power_groups(layout, clock_share, spares):
+    """Power in W by group: spare flops, spare clock, other spare cells, clock cells, hold buffers, the rest"""
     groups = defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
+    tree = spares["tree"] if spares else set()
 
     def add(group, figures, weight=1.0):
         for index in range(4):
@@ -389,8 +491,16 @@ def power_groups(layout, clock_share):
 
     for name, figures in layout.power.items():
         add("total", figures)
-        if SPARE.match(name):
-            add("spare flops" if name in layout.clock_of else "spare gates and ties", figures)
+        if name in layout.clock_of and SPARE.match(name):
+            add("spare flops", figures)
+        elif name in SPARE_ROOT_CELLS:
+            add("spare clock root gate and ties", figures)
+        elif name in tree:
+            add("spare clock tree", figures)
+        elif ISLAND_GATE.match(name):
+            add("spare island clock gates", figures)
+        elif SPARE.match(name):
+            add("spare gates and ties", figures)
         elif HOLD.match(name):
             add("hold buffers", figures)
         elif name in clock_share:
@@ -426,18 +536,62 @@ def hold_units(layout):
     return pairs, untimed
 
 
+def nearest_units(layout):
+    """Each spare flop's latency with the spare clock on, beside the latency range of the registers of the unit
+    nearest to it on the same clock"""
+    names = defaultdict(list)
+    for name, clock in layout.clock_of.items():
+        if clock and not SPARE.match(name) and name in layout.place and name in layout.any_latency:
+            names[clock].append(name)
+    places = {clock: numpy.array([layout.place[name] for name in members]) for clock, members in names.items()}
+    ranges = {}
+    for clock, members in names.items():
+        values = defaultdict(list)
+        for name in members:
+            values[near_unit(name)].append(layout.any_latency[name])
+        for unit, latencies in values.items():
+            ranges[(clock, unit)] = (len(latencies), min(latencies), max(latencies))
+    result, faults = [], []
+    for flop in layout.spare_flops:
+        if flop not in layout.spare_on:
+            faults.append(f"{flop}: no clock at its clock pin, even with the spare clock gates on")
+            continue
+        clock, latency = layout.spare_on[flop]
+        if flop not in layout.place or clock not in places:
+            faults.append(f"{flop}: no place, or no register on {clock} with a place")
+            continue
+        x, y = layout.place[flop]
+        distance = numpy.abs(places[clock][:, 0] - x) + numpy.abs(places[clock][:, 1] - y)
+        index = int(distance.argmin())
+        unit = near_unit(names[clock][index])
+        count, low, high = ranges[(clock, unit)]
+        outside = latency - high if latency > high else latency - low if latency < low else 0.0
+        result.append((flop, gate_above(layout, flop), clock, latency, unit, float(distance[index]), count, low, high,
+                       outside))
+    return result, faults
+
+
+def spare_pair(pair):
+    _, launch, capture = pair
+    return bool(SPARE.match(launch) or SPARE.match(capture.rsplit("/", 1)[0]))
+
+
+def worst(pairs):
+    return f"{pairs[0][0]:.3f}" if pairs else "-"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--before", required=True, help="dump of the layout without spare cells (release 1.2)")
-    parser.add_argument("--after", required=True, help="dump of the layout with spare cells (release 1.3)")
+    parser.add_argument("--before", required=True, help="dump of the earlier layout (release 1.3.1)")
+    parser.add_argument("--after", required=True, help="dump of the later layout, which must hold spare cells (release 1.4)")
     parser.add_argument("--out", required=True, help="text report")
     args = parser.parse_args()
     start = time.time()
     failures = []
 
     # read both dumps
-    layouts = {}
-    for label, folder, spares_expected in (("before", args.before, False), ("after", args.after, True)):
+    layouts, results = {}, {}
+    for label, folder in (("before", args.before), ("after", args.after)):
         print(f"spare_cost: reading {label} from {folder}", flush=True)
         try:
             layout = Layout(label, folder)
@@ -445,13 +599,15 @@ def main():
             failures.append(f"{label}: {error}")
             continue
         problems = list(layout.problems)
-        if spares_expected and not layout.spare_cells:
+        if label == "after" and not layout.spare_cells:
             problems.append("no spare cells (spare_i<nnn>_<role>) in a layout that must hold them")
-        if not spares_expected and layout.spare_cells:
-            problems.append(f"{len(layout.spare_cells)} spare cells in the layout without islands")
+        spares = spare_clock(layout) if not problems else None
+        near, near_faults = nearest_units(layout) if not problems else ([], [])
+        problems += (spares["faults"] if spares else []) + near_faults
         failures += [f"{label}: {problem}" for problem in problems]
         if not problems:
             layouts[label] = layout
+            results[label] = {"spares": spares, "near": near}
     if failures:
         for failure in failures:
             print(f"spare_cost: FAIL {failure}")
@@ -460,19 +616,19 @@ def main():
     before, after = layouts["before"], layouts["after"]
 
     # skew, hold buffers and power of each layout
-    results = {}
     for label, layout in layouts.items():
-        skew = core_skew(layout)
-        driving, fed = spare_roles(layout)
-        share = clock_network(layout)
-        groups = power_groups(layout, share)
-        holds, untimed = hold_units(layout)
-        beside = {name: gate_above(layout, name, direct=True) for name in layout.clock_of}
-        results[label] = (skew, driving, fed, share, groups, holds, untimed, beside)
-        worst = skew["register"]["launch_later"][0][0] if skew["register"]["launch_later"] else float("nan")
-        print(f"spare_cost: {label}: {len(layout.latency)} registers on {CLOCK}, {len(layout.spare_flops)} spare flops, "
-              f"worst launch-later skew {worst:.3f} ns, {len(layout.hold_paths)} hold buffers, "
-              f"{len(share)} clock cells, {groups['total'][3] * 1e3:.3f} mW", flush=True)
+        result = results[label]
+        result["apart"], result["with"] = core_skew(layout, False), core_skew(layout, True)
+        result["driving"], result["fed"] = spare_roles(layout)
+        result["share"] = clock_network(layout)
+        result["groups"] = power_groups(layout, result["share"], result["spares"])
+        result["holds"], result["untimed"] = hold_units(layout)
+        result["beside"] = {name: gate_above(layout, name, direct=True) for name in layout.clock_of}
+        skew = result["apart"]
+        print(f"spare_cost: {label}: {len(skew['register']['latency'])} registers on {CLOCK}, "
+              f"{len(layout.spare_flops)} spare flops, worst launch-later skew {worst(skew['register']['launch_later'])} ns, "
+              f"{len(layout.hold_paths)} hold buffers, {len(result['share'])} clock cells, "
+              f"{result['groups']['total'][3] * 1e3:.3f} mW", flush=True)
         if skew["loops"]:
             print(f"spare_cost: {label}: {skew['loops']} combinational loops cut in the launch cones")
         if not skew["register"]["launch_later"]:
@@ -488,18 +644,34 @@ def main():
         report.append(f"  activity {layout.activity}, {layout.annotated} pins annotated, none left out")
         report.append(f"  {layout.summary['fill_removed'][0]} fill shapes taken out and put in again by the "
                       f"extraction, {layout.summary['extracted_nets'][0]} nets")
+        spares = results[label]["spares"]
+        if not spares:
+            report.append(f"  {len(layout.spare_flops)} spare flops on the unit clocks, no spare clock")
+            continue
+        gate_net = next((net for pin, net in layout.inputs[SPARE_ROOT] if pin == "GATE"), "-")
+        driver = next(iter(layout.drivers.get(gate_net, [])), ("-", "-"))[0]
+        density, duty = layout.gate_activity.get(SPARE_ROOT, ("-", "-"))
+        running = sum(1 for gate in spares["gates"] if layout.gate_activity.get(gate, (0, 0))[0] not in (0.0, "-"))
+        report.append(f"  spare clock: {SPARE_ROOT} GATE on {gate_net} from {driver} ({layout.master.get(driver, '-')}), "
+                      f"output {density} transitions/s (duty {duty}) in the workload; {len(spares['gates'])} island gates, "
+                      f"{running} of them toggling; {len(spares['tree'])} tree cells; {len(spares['flops'])} spare flops")
     report.append("")
 
     # skew
-    report.append("Core clock skew over register pairs joined through combinational cells (late arrivals, no CRPR)")
+    report.append("Core clock skew over register pairs joined through combinational cells (late arrivals, no CRPR), "
+                  "apart from the spare flops and with them (spare clock on)")
     body = []
-    for label, layout in layouts.items():
-        skew = results[label][0]
-        for group in ("register", "clock gate enable"):
-            later = skew[group]["launch_later"][0] if skew[group]["launch_later"] else (float("nan"), "-", "-")
-            earlier = skew[group]["capture_later"][0] if skew[group]["capture_later"] else (float("nan"), "-", "-")
-            body.append([label, group, skew[group]["captures"], f"{later[0]:.3f}", f"{earlier[0]:.3f}"])
-    report += table(["layout", "capture", "captures", "launch later (ns)", "capture later (ns)"], body)
+    for label in layouts:
+        for spares in ("apart", "with"):
+            skew = results[label][spares]
+            for group in ("register", "clock gate enable"):
+                pairs = skew[group]
+                flops = {name for _, launch, capture in pairs["launch_later"] + pairs["capture_later"]
+                         for name in (launch, capture.rsplit("/", 1)[0]) if SPARE.match(name)}
+                body.append([label, spares, group, pairs["captures"], worst(pairs["launch_later"]),
+                             worst(pairs["capture_later"]), len(flops)])
+    report += table(["layout", "spare flops", "capture", "captures", "launch later (ns)", "capture later (ns)",
+                     "spare flops in pairs"], body)
     report.append("")
     for label, layout in layouts.items():
         timer = layout.skew
@@ -510,17 +682,31 @@ def main():
                       f"CRPR {timer['setup']['terms']['CRPR']:.4f}); hold {timer['hold']['skew']:.4f} ns")
     report.append("")
     for label, layout in layouts.items():
-        skew = results[label][0]
-        for group in ("register", "clock gate enable"):
-            for sense, text in (("launch_later", "launch later than capture"), ("capture_later", "capture later than launch")):
-                report.append(f"{label}: largest {group} pairs, {text}")
-                body = []
-                for value, launch, capture in skew[group][sense]:
-                    owner = capture.rsplit("/", 1)[0]
-                    body.append([f"{value:.3f}", instance_unit(launch), launch, f"{layout.latency[launch]:.3f}", capture,
-                                 f"{layout.latency.get(owner, layout.clock_gates.get(owner)):.3f}"])
-                report += table(["skew", "unit", "launch", "latency", "capture", "latency"], body)
-                report.append("")
+        for spares in ("apart", "with"):
+            skew = results[label][spares]
+            for group in ("register", "clock gate enable"):
+                latency = skew[group]["latency"]
+                registers = skew["register"]["latency"]
+                for sense, text in (("launch_later", "launch later than capture"),
+                                    ("capture_later", "capture later than launch")):
+                    pairs = skew[group][sense]
+                    if spares == "with":
+                        pairs = [pair for pair in pairs if spare_pair(pair)]
+                        if not pairs:
+                            continue
+                        report.append(f"{label}: largest {group} pairs with a spare flop, {text}")
+                    else:
+                        report.append(f"{label}: largest {group} pairs, {text}")
+                    body = []
+                    for value, launch, capture in pairs[:TOP_PAIRS]:
+                        owner = capture.rsplit("/", 1)[0]
+                        body.append([f"{value:.3f}", instance_unit(launch), launch, f"{registers[launch]:.3f}", capture,
+                                     f"{latency[owner]:.3f}"])
+                    report += table(["skew", "unit", "launch", "latency", "capture", "latency"], body)
+                    report.append("")
+        if not any(map(spare_pair, results[label]["with"]["register"]["launch_later"])):
+            report.append(f"{label}: no spare flop launches or captures in a register pair")
+            report.append("")
 
     # register and spare flop latencies
     report.append(f"Clock latency of the {CLOCK} registers by unit (ns, late arrival at the clock pin)")
@@ -535,39 +721,57 @@ def main():
         body.append(row)
     report += table(["unit", "before", "min", "mean", "max", "after", "min", "mean", "max"], body)
     report.append("")
-    report.append("Clock latency at the spare flops, which launch and capture nothing")
+    report.append("Latency range of the registers, apart from the spare flops and with them (spare clock on)")
+    body = []
     for label, layout in layouts.items():
-        skew, driving, fed = results[label][:3]
-        real = [latency for name, latency in layout.latency.items() if not SPARE.match(name)]
-        report.append(f"{label}: {len(real)} registers on {CLOCK} {min(real):.3f} to {max(real):.3f} ns "
-                      f"(spread {max(real) - min(real):.3f})")
+        for spares in ("apart", "with"):
+            values = list(results[label][spares]["register"]["latency"].values())
+            body.append([label, spares, len(values), f"{min(values):.3f}", f"{max(values):.3f}",
+                         f"{max(values) - min(values):.3f}"])
+    report += table(["layout", "spare flops", f"registers on {CLOCK}", "min", "max", "spread"], body)
+    report.append("")
+    report.append("Clock latency at the spare flops with the spare clock on, by the clock gate above them")
+    for label, layout in layouts.items():
+        driving, fed = results[label]["driving"], results[label]["fed"]
         if layout.negative_edge:
             report.append(f"{label}: {layout.negative_edge} clock pins take the falling edge (half a period taken off)")
         if not layout.spare_flops:
+            report.append(f"{label}: no spare flops")
             continue
         report.append(f"{label}: spare flops driving a net: {len(driving)}, with a register in their input cone: "
                       f"{len(fed)}")
         gates = defaultdict(list)
         for name in layout.spare_flops:
-            gates[(layout.clock_of[name], gate_above(layout, name))].append(name)
+            gates[(layout.spare_on[name][0], gate_above(layout, name))].append(name)
         body = []
         for (clock, gate), names in sorted(gates.items()):
-            values = [layout.any_latency[name] for name in names]
-            unit_values = [layout.any_latency[name] for name, above in results[label][7].items()
-                           if above == gate and not SPARE.match(name)]
+            values = [layout.spare_on[name][1] for name in names]
+            unit_values = [layout.any_latency[name] for name, above in results[label]["beside"].items()
+                           if above == gate and not SPARE.match(name) and name in layout.any_latency]
             body.append([gate, clock, len(names), f"{min(values):.3f}", f"{max(values):.3f}",
                          f"{max(values) - min(values):.3f}", len(unit_values),
                          f"{min(unit_values):.3f}" if unit_values else "-", f"{max(unit_values):.3f}" if unit_values else "-"])
-        values = [layout.any_latency[name] for name in layout.spare_flops]
+        values = [layout.spare_on[name][1] for name in layout.spare_flops]
         body.append(["all", "", len(values), f"{min(values):.3f}", f"{max(values):.3f}",
                      f"{max(values) - min(values):.3f}", "", "", ""])
-        report += table(["root gate", "clock", "spare flops", "min", "max", "spread", "registers on its net",
+        report += table(["clock gate", "clock", "spare flops", "min", "max", "spread", "registers on its net",
                          "min", "max"], body)
-    report.append("")
+        report.append("")
+    report.append("Each spare flop with the spare clock on, beside the registers of the unit nearest to it on its clock "
+                  "(outside: ns above the unit's latest or below its earliest register, 0 within)")
+    for label, layout in layouts.items():
+        body = [[flop, gate, clock, f"{latency:.3f}", unit, f"{distance:.0f}", count, f"{low:.3f}", f"{high:.3f}",
+                 f"{outside:+.3f}"]
+                for flop, gate, clock, latency, unit, distance, count, low, high, outside in results[label]["near"]]
+        if not body:
+            continue
+        report.append(f"{label}:")
+        report += table(["spare flop", "clock gate", "clock", "latency", "nearest unit", "distance (um)", "registers",
+                         "min", "max", "outside"], body)
+        report.append("")
 
     # hold buffers
-    holds_before, untimed_before = results["before"][5:7]
-    holds_after, untimed_after = results["after"][5:7]
+    holds_before, holds_after = results["before"]["holds"], results["after"]["holds"]
     report.append("Hold buffers by launching and capturing unit, from the worst hold path through each buffer")
     body = []
     for pair in sorted(set(holds_before) | set(holds_after),
@@ -598,7 +802,7 @@ def main():
     report += table(["capture pin", "before", "after", "change"], body)
     report.append("")
     for label, layout in layouts.items():
-        untimed = results[label][6]
+        untimed = results[label]["untimed"]
         if untimed:
             report.append(f"{label}: no timed path in this mode through {', '.join(sorted(untimed))}")
         cells = Counter(parts[1] for parts in layout.hold_paths.values())
@@ -607,36 +811,48 @@ def main():
 
     # power
     report.append("Cell power at the slow corner, full-load workload (mW)")
-    names = ["total", "spare flops", "spare gates and ties", "clock cells", "clock cells serving only spare flops",
+    names = ["total", "spare flops", "spare gates and ties", "spare clock root gate and ties", "spare clock tree",
+             "spare island clock gates", "clock cells", "clock cells serving only spare flops",
              "clock share of the spare flops", "hold buffers", "other cells"]
+    groups_before, groups_after = results["before"]["groups"], results["after"]["groups"]
     body = []
     for name in names:
-        figures_before = results["before"][4].get(name, [0.0] * 4)
-        figures_after = results["after"][4].get(name, [0.0] * 4)
+        figures_before = groups_before.get(name, [0.0] * 4)
+        figures_after = groups_after.get(name, [0.0] * 4)
         body.append([name, f"{figures_before[3] * 1e3:.4f}", f"{figures_after[3] * 1e3:.4f}",
                      f"{(figures_after[3] - figures_before[3]) * 1e3:+.4f}"] +
                     [f"{value * 1e3:.4f}" for value in figures_after[:3]])
     report += table(["group", "before", "after", "change", "after internal", "after switching", "after leakage"], body)
-    groups_before, groups_after = results["before"][4], results["after"][4]
 
-    def change(group):
-        return (groups_after[group][3] - groups_before[group][3]) * 1e3
+    def change(*group_names):
+        return sum(groups_after.get(group, [0.0] * 4)[3] - groups_before.get(group, [0.0] * 4)[3]
+                   for group in group_names) * 1e3
 
     report.append("")
-    report.append(f"change {change('total'):+.4f} mW: spare cells {change('spare flops') + change('spare gates and ties'):+.4f}, "
-                  f"clock cells {change('clock cells'):+.4f}, hold buffers {change('hold buffers'):+.4f}, "
+    report.append(f"change {change('total'):+.4f} mW: spare cells {change('spare flops', 'spare gates and ties'):+.4f}, "
+                  f"spare clock {change('spare clock root gate and ties', 'spare clock tree', 'spare island clock gates'):+.4f}, "
+                  f"other clock cells {change('clock cells'):+.4f}, hold buffers {change('hold buffers'):+.4f}, "
                   f"other cells {change('other cells'):+.4f}")
-    report.append(f"spare flops' share of the clock cells, by clock pin capacitance below each: "
-                  f"{groups_after['clock share of the spare flops'][3] * 1e3:.4f} mW, of which "
-                  f"{groups_after['clock cells serving only spare flops'][3] * 1e3:.4f} mW in cells that serve only spare flops")
-    clock_cells = sorted(((share, name) for name, share in results["after"][3].items() if share > 0), reverse=True)
-    report.append(f"after: {sum(1 for share, _ in clock_cells if share >= 1.0 - 1e-9)} clock cells serve only spare flops, "
-                  f"{sum(1 for share, _ in clock_cells if share < 1.0 - 1e-9)} serve spare flops and registers")
-    top = sorted(results["after"][3].items(), key=lambda item: -item[1] * after.power.get(item[0], (0, 0, 0, 0))[3])
-    body = [[name, after.master[name], f"{share:.3f}", f"{after.power[name][3] * 1e3:.4f}",
-             f"{share * after.power[name][3] * 1e3:.4f}"] for name, share in top[:TOP_PAIRS] if share > 0]
-    report += table(["clock cell", "cell", "spare share", "power", "spare part"], body)
-    report.append("")
+    for label in layouts:
+        groups = results[label]["groups"]
+        share = groups.get("clock share of the spare flops", [0.0] * 4)[3] * 1e3
+        only = groups.get("clock cells serving only spare flops", [0.0] * 4)[3] * 1e3
+        report.append(f"{label}: spare flops' share of the other clock cells, by clock pin capacitance below each "
+                      f"(the spare clock counting as its root gate's clock pin): {share:.4f} mW, of which {only:.4f} mW "
+                      f"in cells that serve only spare flops")
+        layout = layouts[label]
+        clock_cells = sorted(((share, name) for name, share in results[label]["share"].items()
+                              if share > 0 and name in layout.power and not SPARE.match(name)
+                              and not (results[label]["spares"] and name in results[label]["spares"]["tree"])),
+                             reverse=True)
+        report.append(f"{label}: {sum(1 for share, _ in clock_cells if share >= 1.0 - 1e-9)} other clock cells serve "
+                      f"only spare flops, {sum(1 for share, _ in clock_cells if share < 1.0 - 1e-9)} serve spare flops "
+                      f"and registers")
+        top = sorted(clock_cells, key=lambda item: -item[0] * layout.power[item[1]][3])
+        body = [[name, layout.master[name], f"{share:.3f}", f"{layout.power[name][3] * 1e3:.4f}",
+                 f"{share * layout.power[name][3] * 1e3:.4f}"] for share, name in top[:TOP_PAIRS]]
+        report += table(["clock cell", "cell", "spare share", "power", "spare part"], body)
+        report.append("")
     report.append(f"spare_cost: {time.time() - start:.1f} s")
 
     Path(args.out).write_text("\n".join(report) + "\n")

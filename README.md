@@ -93,7 +93,7 @@ Against release 1.3, setup, hold, the core clock's latency (2.39 ns) and skew (1
 Each item stands in `signoff/pending` or in the integration notes' known limits.
 
 - The spare cells number 5.5% of synthesis's logic cells and 3.5% of the placed ones, against about 1.5 to 2%, since a reach of 150 um sets the count (specification, Spare cells).
-- The spare flops cost 607 hold buffers and raise the core clock skew from 0.815 to 1.227 ns, since the trees that reach them shift whole units' clocks: the packet buffer's root gate carries 102 spare flops beside 118 registers and came 0.13 ns later, and hold buffers into the device engine rose from 99 to 921 (runs/23_spare_flop_cost.rst). A next base-layer release could clock the spare flops from a tree of their own. The activity of that measurement came from earlier sign-off runs' output folders, so `make spare-cost` needs `SPARE_COST_ACTIVITY_BEFORE` and `SPARE_COST_ACTIVITY_AFTER` from a power run of each layout.
+- The spare flops cost 607 hold buffers and raise the core clock skew from 0.815 to 1.227 ns, since the trees that reach them shift whole units' clocks: the packet buffer's root gate carries 102 spare flops beside 118 registers and came 0.13 ns later, and hold buffers into the device engine rose from 99 to 921 (runs/23_spare_flop_cost.rst). A next base-layer release could clock the spare flops from a tree of their own.
 - Four mutants of the command's draw survive, within the bars: `rxerror_in` never reset and the link
   start's request timer clear, both proved unreachable by `make mutant-proofs`; the link PHY loading a
   word without `word_complete`, which the equivalence check leaves undecided; and the bank arbiter's
@@ -143,7 +143,7 @@ IHP SG13G2 kit at `$PDK_ROOT`, Verilator, KLayout's Python module, Python 3 and 
 | `make release-1.3.1`, `make release-1.3`, `make release-1.2` | the released layouts, rebuilt by commit 4f6ef7e's own make in `build/release_1_3_1/src` |
 | `make signoff` | the whole sign-off of release 1.3.1 with release 1.3's layout as the frozen start, the project's own checks on the final netlist and the power ratios (outside CI); `RELEASE=1` runs the command with the release bars |
 | `make spare-reach`, `make spare-report` | every logic cell's distance to the nearest island and each unit's free and used spares within reach, and the spare-cell report `doc/spare_cells.rst`, from the final DEF and the change file |
-| `make spare-cost` | the spare flops' clock skew over timed register pairs, hold buffers by launching and capturing unit and power split, on release 1.2's and 1.3's layouts |
+| `make spare-cost` | release 1.3.1's layout (`build/release_1_3_1`) against release 1.4's (`build/tortona`), each with the full-load activity of a power run that the target starts on it: core clock skew over timed register pairs apart from the spare flops and with them, the registers' latency range, each spare flop's latency beside the registers of its nearest unit, hold buffers by launching and capturing unit, and power with the spare cells and the spare clock apart (`SPARE_COST_BEFORE` and `SPARE_COST_AFTER` take other layout folders; about 5 minutes) |
 | `make unit-count` | the changed units synthesized alone from release 1.3's RTL and from `rtl/` |
 | `make power-workloads` | power of the full, partial and idle workloads at the typical corner, their trace and their ratios (`make power-workloads-slow` at the slow corner) |
 | `make handoff`, `make handoff-check` | the hand-off views, and their read-back against sign-off's figures |
