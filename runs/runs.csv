@@ -79,3 +79,5 @@ run,change,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 77,release 1.3.1: make signoff RELEASE=1 in a clean checkout of 4f6ef7e (build/ empty; 1:09:28): SIGNOFF PASS with the release bars (32 checks; frozen 5 of 5 against release 1.3 rebuilt: base layers; ports; pins; pin order; outline 0 changes; 0 cells added or moved; 96 nets rerouted; fault bank_read_order caught; goals 18 of 18; record 41 of 41); own checks 7 of 7 (idle 1.55 mW 10.6%; partial 4.98 mW 34.3%); coverage 95.97% and 94.39%; mutants 90.0% and 95.0%; bench 25.2 s,signoff,0.383,0.000,0.103,,0,3848620
 78,the kit's extra DRC rules on release 1.3.1's GDS (layout of run 77; GDS digest 836c2b4fb0a107b6; --only drc -j 2; 1:39:57): 863 rules and density; 0 violations (1008 bond pad markers inside black boxes not counted),drc,,,,,0,
 79,on run 77's layout: power-workloads-slow PASS (10.6%; 34.3%); handoff FAIL first on the net of one pin left by the change (_41266_/Y) and PASS 95 of 95 with the check of 9d470bf; pinout-check; spare-reach (worst 146.6 um; 14 spares in use); spare-report PASS,handoff,,,,,,
+80,make release-1.3.1: commit 4f6ef7e exported into build/release_1_3_1/src and its own make finish (6:12); final.def sha256 3eddf50b1da36fa6 as run 77; make release-1.3 and release-1.2 from the same tree: 4ad6176073cb35fe and 257fb316e388cff6 as runs 72 and 76; signoff --only frozen -D layout=build/release_1_3 against it: 4 of 4 (ports; pins; pin order; outline),release,,,,,,
+81,make spare-cost SPARE_COST_BEFORE=build/release_1_2 SPARE_COST_AFTER=build/release_1_3_1 with its own power runs (4:54): full load 32.709 and 34.072 mW at the typical corner; skew over timed register pairs 0.824 and 0.838 against 1.216 and 1.215 ns with and without the spare flops; registers 1.634 to 2.924 ns and with the 200 core clock spare flops the same; +0.659 mW at the slow corner (spare cells 0.303; clock 0.360; hold buffers 0.013) as run 76,measure,,,,,,
