@@ -13,7 +13,7 @@ a 512x32 replay SRAM and a 64x64 endpoint state SRAM), 109 islands of spare cell
 
 ![Routed die with the spare-cell islands marked in yellow, and in red where release 1.3.1 uses spares: pad ring, the eight packet buffer banks in the south, the state SRAM above them, the replay SRAM in the east and the monitor keep-out in the north-east corner](doc/layout.png)
 
-**Release 1.3.1** is a metal-only revision of release 1.3. The far die now answers its device's remote wake in suspend by driving the resume K itself, and it starts no transaction until the device has had 10 ms to recover from the far bus's reset or resume. The change is made with 14 of release 1.3's spare gates and changes only the metal and via layers: every cell, pad, pin and the outline stay release 1.3's. `rtl/` is release 1.3.1's RTL, and `make finish` rebuilds release 1.3's layout from `rtl/` with `eco/release_1_3_1.patch` taken back, then applies the change file `eco/release_1_3_1.eco` to its routed database. One `make signoff RELEASE=1` in a clean checkout of commit 4f6ef7e (run 77, 1:09:28) gave **SIGNOFF PASS** for `tortona` under the release bars: 32 checks passed with nothing open (rebuilt and levels had nothing to judge), the fault `bank_read_order`, 18 of 18 goals and 41 of 41 recorded figures included, with `[frozen]` base layers, ports, pins, pin order and outline against release 1.3's layout rebuilt from committed files, and all seven of the project's own checks on the final netlist passed. Commits after 4f6ef7e change documents, the picture's marks, the hand-off check's count of outputs left without load and a counting target in `tools/tools.mk`. That file is among synthesis's stamped inputs, so `make` synthesizes again, but no commit changes a command, script or setting of the layout's steps or a file that the sign-off reads.
+**Release 1.3.1** is a metal-only revision of release 1.3. The far die now answers its device's remote wake in suspend by driving the resume K itself, and it starts no transaction until the device has had 10 ms to recover from the far bus's reset or resume. The change is made with 14 of release 1.3's spare gates and changes only the metal and via layers: every cell, pad, pin and the outline stay release 1.3's. `rtl/` is release 1.3.1's RTL, and `make finish` rebuilds release 1.3's layout from `rtl/` with `eco/release_1_3_1.patch` taken back, then applies the change file `eco/release_1_3_1.eco` to its routed database. One `make signoff RELEASE=1` in a clean checkout of commit 4f6ef7e (run 77, 1:09:28) gave **SIGNOFF PASS** for `tortona` under the release bars: 32 checks passed with nothing open (rebuilt and levels had nothing to judge), the fault `bank_read_order`, 18 of 18 goals and 41 of 41 recorded figures included, with `[frozen]` base layers, ports, pins, pin order and outline against release 1.3's layout rebuilt from committed files, and all seven of the project's own checks on the final netlist passed. Commits after 4f6ef7e change documents, the picture's marks, the hand-off check's count of outputs left without load and a counting target in `tools/tools.mk`. That file is among synthesis's stamped inputs, so `make` synthesizes again, but no commit changes a command, script or setting of the layout's steps or a file that the sign-off reads. The commits that follow 7f89895 prepare release 1.4, which builds new base layers: release 1.3.1's layout is rebuilt from commit 4f6ef7e itself (`make release-1.3.1`), and the sign-off configuration's `[frozen]` table starts from it and keeps its ports, pins, pin order and outline, but not its base layers.
 
 | Release | Commit | Run | Sign-off | What changed |
 |---|---|---|---|---|
