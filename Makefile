@@ -11,6 +11,7 @@ BUILD ?= build/$(TOP)
 LAYOUT ?= base
 BASE_BUILD := build/release_1_3
 BASE_RTL := $(BASE_BUILD)/rtl
+BASE_ECO_RESULTS := $(BASE_BUILD)/flow/results/ihp-sg13g2/$(TOP)/eco
 METAL_RTL_PATCH := eco/release_1_3_1.patch
 METAL_ECO_FILE := eco/release_1_3_1.eco
 
@@ -68,11 +69,8 @@ endef
 
 all: finish timing picture check
 
-# Release 1.3's RTL, and its final layout, which is the start of the metal-only change and of the
-# frozen check. Release 1.2's layout is release 1.3's without the spare cells.
-RELEASE_1_2_BUILD := build/release_1_2
-
-.PHONY: base-rtl release-1.3 release-1.2
+# Release 1.3's RTL, checked against its file list. CI runs it, and the unit count reads it.
+.PHONY: base-rtl
 base-rtl:
 	rm -rf $(BASE_RTL).new
 	mkdir -p $(BASE_RTL).new
@@ -89,11 +87,67 @@ base-rtl-bad:
 	@$(call expect_failure,$(MAKE) --no-print-directory base-rtl BASE_RTL=$(CHECK_WORK)/base_rtl_bad \
 	  METAL_RTL_PATCH=tests/cases/base_rtl_partial.patch,base_rtl_bad,'usb_line_monitor.sv: FAILED')
 
-release-1.3: base-rtl
-	$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_DIR=$(BASE_RTL) LAYOUT=base finish
+# Released layouts. Release 1.3.1 (run 77), and releases 1.3 and 1.2 as that commit rebuilds them, come
+# from its own tree and flow scripts, exported into build/release_1_3_1/src, so that later changes to
+# flow/ leave them as they were signed off. Each layout folder holds the files that other targets read,
+# under the names of build/tortona. The tree is exported and built again only when the commit changes.
+RELEASE_COMMIT := 4f6ef7ec3d4602f76cb5ebc0f6f769ebae3d8b03
+RELEASE_1_3_1_BUILD := build/release_1_3_1
+RELEASE_1_2_BUILD := build/release_1_2
+RELEASE_SOURCE := $(RELEASE_1_3_1_BUILD)/src
+RELEASE_FILES := final.gds final.odb final.v synth/$(TOP).v
 
-release-1.2: base-rtl
-	$(MAKE) --no-print-directory BUILD=$(RELEASE_1_2_BUILD) RTL_DIR=$(BASE_RTL) LAYOUT=base SPARE_CELLS=0 finish
+# Run the commit's own make without the variables given to this one, so that its default threads and
+# folders hold and the layout repeats exactly. Flags such as -n still pass.
+RELEASE_MAKE = MAKEFLAGS="$${MAKEFLAGS%%-- *}" env -u BUILD -u LAYOUT -u SPARE_CELLS -u TOOL_THREADS -u PNR_FLOW_ARGS \
+	$(MAKE) --no-print-directory -C $(RELEASE_SOURCE)
+
+# Copy a layout of the exported tree: its folder there, the folder here, the floorplan folder there.
+define release_copy
+rm -rf $(2)/floorplan $(2)/final.def
+mkdir -p $(2)
+cd $(RELEASE_SOURCE)/build/$(1) && cp --parents $(RELEASE_FILES) $(CURDIR)/$(2)/
+cp -r $(RELEASE_SOURCE)/build/$(3) $(2)/floorplan
+cp $(RELEASE_SOURCE)/build/$(1)/final.def $(2)/final.def.new
+mv $(2)/final.def.new $(2)/final.def
+sha256sum $(2)/final.def
+endef
+
+$(RELEASE_1_3_1_BUILD)/commit: FORCE
+	@mkdir -p $(@D)
+	@echo $(RELEASE_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "release: commit $(RELEASE_COMMIT)"; fi
+
+$(RELEASE_SOURCE)/Makefile: $(RELEASE_1_3_1_BUILD)/commit
+	@echo "release: exporting $(RELEASE_COMMIT) into $(RELEASE_SOURCE)"
+	rm -rf $(RELEASE_SOURCE)
+	mkdir -p $(RELEASE_SOURCE)
+	git archive $(RELEASE_COMMIT) | tar -x -m -C $(RELEASE_SOURCE)
+
+$(RELEASE_1_3_1_BUILD)/final.def: $(RELEASE_SOURCE)/Makefile
+	@echo "release-1.3.1: make finish in $(RELEASE_SOURCE)"
+	$(RELEASE_MAKE) finish
+	$(call release_copy,tortona,$(RELEASE_1_3_1_BUILD),tortona/metal/floorplan)
+
+# Release 1.3's folder also takes the routed database, constraints and seal ring that the metal-only
+# stage of LAYOUT = metal starts from.
+$(BASE_BUILD)/final.def: $(RELEASE_SOURCE)/Makefile
+	@echo "release-1.3: make release-1.3 in $(RELEASE_SOURCE)"
+	$(RELEASE_MAKE) release-1.3
+	mkdir -p $(BASE_ECO_RESULTS)
+	cp $(RELEASE_SOURCE)/$(BASE_ECO_RESULTS)/5_route.odb $(RELEASE_SOURCE)/$(BASE_ECO_RESULTS)/5_route.sdc $(BASE_ECO_RESULTS)/
+	cp $(RELEASE_SOURCE)/$(BASE_BUILD)/eco.def $(RELEASE_SOURCE)/$(BASE_BUILD)/sealring.gds $(BASE_BUILD)/
+	$(call release_copy,release_1_3,$(BASE_BUILD),release_1_3/floorplan)
+
+$(RELEASE_1_2_BUILD)/final.def: $(RELEASE_SOURCE)/Makefile
+	@echo "release-1.2: make release-1.2 in $(RELEASE_SOURCE)"
+	$(RELEASE_MAKE) release-1.2
+	$(call release_copy,release_1_2,$(RELEASE_1_2_BUILD),release_1_2/floorplan)
+
+.PHONY: release-1.3.1 release-1.3 release-1.2
+release-1.3.1: $(RELEASE_1_3_1_BUILD)/final.def
+release-1.3: $(BASE_BUILD)/final.def
+release-1.2: $(RELEASE_1_2_BUILD)/final.def
 
 # synthesis
 $(eval $(call stamp,synth,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES),$(SYNTH_TOP)))
@@ -309,7 +363,6 @@ else
 # run as in release 1.3, from the database that they fill, with release 1.3's seal ring. The stage runs
 # in a flow folder of its own, with release 1.3's floorplan files.
 METAL := $(BUILD)/metal
-BASE_ECO_RESULTS := $(BASE_BUILD)/flow/results/ihp-sg13g2/$(TOP)/eco
 METAL_RESULTS := $(METAL)/flow/results/ihp-sg13g2/$(TOP)/metal
 METAL_FLOW = $(FLOW) BUILD_DIR=$(CURDIR)/$(METAL) FLOW_VARIANT=metal
 METAL_SCRIPTS := flow/config.mk flow/metal_eco.tcl flow/eco_timing.tcl flow/extract.tcl $(FINISH_SCRIPTS) $(CONSTRAINTS)
@@ -803,7 +856,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.png
 	test $$failed -eq 0
 
 # RELEASE=1 runs the command with the release bars, under which nothing may stay open.
-signoff-command: $(BUILD)/final.gds release-1.3
+signoff-command: $(BUILD)/final.gds release-1.3.1
 	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(RELEASE)),--release)
 
 # Standard-cell power of the idle and partial workloads against full load, each from the sign-off
@@ -840,33 +893,44 @@ power-ratio-bad:
 clean:
 	rm -rf $(BUILD)
 
-# Cost of the spare flops: core clock skew over register pairs, hold buffers by unit and slow-corner power
-# of release 1.2's layout against release 1.3's. Each layout is timed in a session of its own with the
-# ECO stage's extraction, and power takes the activity that the sign-off power check wrote for that
-# layout's full-load workload (make power-workloads writes it under $(POWER_WORK)/workload/activity).
-SPARE_COST_BEFORE ?= build/release_1_2
-SPARE_COST_AFTER ?= build/release_1_3
-SPARE_COST_ACTIVITY_BEFORE ?= $(SPARE_COST_BEFORE)/power/workload/activity/activity.tcl
-SPARE_COST_ACTIVITY_AFTER ?= $(POWER_WORK)/workload/activity/activity.tcl
+# Cost of the spare flops: core clock skew over register pairs, hold buffers by unit, each spare flop's
+# clock latency beside the nearest unit's registers, and slow-corner power, of release 1.3.1's layout
+# against release 1.4's. The full-load activity of each layout comes from sign-off's power check, which
+# the target runs on that layout, and each layout is then timed in a session of its own with the ECO
+# stage's extraction.
+SPARE_COST_BEFORE ?= $(RELEASE_1_3_1_BUILD)
+SPARE_COST_AFTER ?= build/tortona
 SPARE_COST_WORK ?= build/spare_cost
 SPARE_COST = $(PYTHON) scripts/spare_cost.py
+SPARE_COST_FILES := final.odb final.def final.gds synth/$(TOP).v floorplan/floorplan.mk floorplan/floorplan.tcl
+
+spare_cost_power = rm -rf $(SPARE_COST_WORK)/$(1)/power && mkdir -p $(SPARE_COST_WORK)/$(1) && \
+	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) --only power --out $(SPARE_COST_WORK)/$(1)/power -D layout=$(2) \
+	  -D workload=workload -D window_start=workload_start_ns -D window_end=workload_end_ns -D power_corner=$(POWER_CORNER) \
+	  > $(SPARE_COST_WORK)/$(1)/power.log 2>&1
 
 spare_cost_layout = mkdir -p $(SPARE_COST_WORK)/$(1)/floorplan && \
 	cp $(2)/floorplan/floorplan.mk $(2)/floorplan/floorplan.tcl $(SPARE_COST_WORK)/$(1)/floorplan/ && \
 	$(FLOW) BUILD_DIR=$(abspath $(SPARE_COST_WORK)/$(1)) FLOW_VARIANT=spare_cost NUM_CORES=$(TOOL_THREADS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/spare_cost.tcl RUN_LOG_NAME_STEM=spare_cost SPARE_COST_ODB=$(abspath $(2)/final.odb) \
-	  SPARE_COST_SDC=$(CURDIR)/constraints/$(TOP)_func.sdc SPARE_COST_ACTIVITY=$(abspath $(3)) \
+	  SPARE_COST_SDC=$(CURDIR)/constraints/$(TOP)_func.sdc \
+	  SPARE_COST_ACTIVITY=$(abspath $(SPARE_COST_WORK)/$(1)/power/activity/activity.tcl) \
 	  SPARE_COST_OUT=$(abspath $(SPARE_COST_WORK)/$(1)/dump) run > $(SPARE_COST_WORK)/$(1).log 2>&1
 
 .PHONY: spare-cost spare-cost-layouts spare-cost-bad
 
-spare-cost-layouts:
-	@for file in $(SPARE_COST_BEFORE)/final.odb $(SPARE_COST_AFTER)/final.odb $(SPARE_COST_ACTIVITY_BEFORE) \
-	  $(SPARE_COST_ACTIVITY_AFTER); do test -f $$file || { echo "spare-cost: FAIL $$file is missing"; exit 1; }; done
-	@echo "spare-cost: timing both layouts side by side, logs in $(SPARE_COST_WORK)"
+spare-cost-layouts: $(if $(filter $(RELEASE_1_3_1_BUILD),$(SPARE_COST_BEFORE) $(SPARE_COST_AFTER)),release-1.3.1)
+	@for file in $(foreach layout,$(SPARE_COST_BEFORE) $(SPARE_COST_AFTER),$(addprefix $(layout)/,$(SPARE_COST_FILES))); do \
+	  test -f $$file || { echo "spare-cost: FAIL $$file is missing"; exit 1; }; done
+	@echo "spare-cost: full-load power of both layouts side by side, logs in $(SPARE_COST_WORK)"
+	{ $(call spare_cost_power,before,$(SPARE_COST_BEFORE)); } & before=$$!; \
+	{ $(call spare_cost_power,after,$(SPARE_COST_AFTER)); } & after=$$!; \
+	failed=0; wait $$before || failed=1; wait $$after || failed=1; \
+	tail -n 2 $(SPARE_COST_WORK)/before/power.log $(SPARE_COST_WORK)/after/power.log; test $$failed -eq 0
+	@echo "spare-cost: timing both layouts side by side"
 	rm -rf $(SPARE_COST_WORK)/before/dump $(SPARE_COST_WORK)/after/dump
-	{ $(call spare_cost_layout,before,$(SPARE_COST_BEFORE),$(SPARE_COST_ACTIVITY_BEFORE)); } & before=$$!; \
-	{ $(call spare_cost_layout,after,$(SPARE_COST_AFTER),$(SPARE_COST_ACTIVITY_AFTER)); } & after=$$!; \
+	{ $(call spare_cost_layout,before,$(SPARE_COST_BEFORE)); } & before=$$!; \
+	{ $(call spare_cost_layout,after,$(SPARE_COST_AFTER)); } & after=$$!; \
 	failed=0; wait $$before || failed=1; wait $$after || failed=1; \
 	tail -n 3 $(SPARE_COST_WORK)/before.log $(SPARE_COST_WORK)/after.log; test $$failed -eq 0
 
@@ -874,11 +938,22 @@ spare-cost: spare-cost-layouts
 	$(SPARE_COST) --before $(SPARE_COST_WORK)/before/dump --after $(SPARE_COST_WORK)/after/dump \
 	  --out $(SPARE_COST_WORK)/spare_cost.txt
 
-# The report must fail on the case's dumps: release 1.2's lists no register and no hold buffer, and
-# release 1.3's holds no spare cell, a hold skew report cut short and a power figure that is not a number.
+# The report must fail on the first pair of dumps: the earlier lists no register and no hold buffer, and
+# the later holds no spare cell, a hold skew report cut short and a power figure that is not a number. On
+# the second pair it must fail on the later layout's spare clock alone: a unit register on an island clock,
+# an island gate and a spare flop off the spare clock, and a spare flop that no clock reaches with the
+# spare clock gates on.
 spare-cost-bad:
 	@mkdir -p $(CHECK_WORK)
 	@$(call expect_failure,$(SPARE_COST) --before tests/cases/spare_cost/before --after tests/cases/spare_cost/after \
 	  --out $(CHECK_WORK)/spare_cost_bad.txt,spare_cost_bad,\
 	  'FAIL before: no register on core_clk' 'FAIL before: no hold buffers' 'FAIL after: power.tsv line 3' \
 	  'FAIL after: skew_hold.rpt: no skew' 'FAIL after: no spare cells')
+	@$(call expect_failure,$(SPARE_COST) --before tests/cases/spare_cost/unit_clock \
+	  --after tests/cases/spare_cost/spare_clock --out $(CHECK_WORK)/spare_clock_bad.txt,spare_clock_bad,\
+	  'FAIL after: register u_core.u_host_engine.wake on the spare clock' \
+	  'FAIL after: spare_i001_cgate: clock not from spare_clock_gate' \
+	  'FAIL after: spare_i000_flop1: clock from u_core.u_clock_reset.u_host_engine_gate.u_cell' \
+	  'FAIL after: spare_i000_flop0: no clock at its clock pin')
+	@! grep 'FAIL before' $(CHECK_WORK)/spare_clock_bad.log || \
+	  { echo "spare_clock_bad: the earlier layout failed, though its spare flop hangs on a unit clock as release 1.3.1's do"; exit 1; }

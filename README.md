@@ -13,7 +13,7 @@ a 512x32 replay SRAM and a 64x64 endpoint state SRAM), 109 islands of spare cell
 
 ![Routed die with the spare-cell islands marked in yellow, and in red where release 1.3.1 uses spares: pad ring, the eight packet buffer banks in the south, the state SRAM above them, the replay SRAM in the east and the monitor keep-out in the north-east corner](doc/layout.png)
 
-**Release 1.3.1** is a metal-only revision of release 1.3. The far die now answers its device's remote wake in suspend by driving the resume K itself, and it starts no transaction until the device has had 10 ms to recover from the far bus's reset or resume. The change is made with 14 of release 1.3's spare gates and changes only the metal and via layers: every cell, pad, pin and the outline stay release 1.3's. `rtl/` is release 1.3.1's RTL, and `make finish` rebuilds release 1.3's layout from `rtl/` with `eco/release_1_3_1.patch` taken back, then applies the change file `eco/release_1_3_1.eco` to its routed database. One `make signoff RELEASE=1` in a clean checkout of commit 4f6ef7e (run 77, 1:09:28) gave **SIGNOFF PASS** for `tortona` under the release bars: 32 checks passed with nothing open (rebuilt and levels had nothing to judge), the fault `bank_read_order`, 18 of 18 goals and 41 of 41 recorded figures included, with `[frozen]` base layers, ports, pins, pin order and outline against release 1.3's layout rebuilt from committed files, and all seven of the project's own checks on the final netlist passed. Commits after 4f6ef7e change documents, the picture's marks, the hand-off check's count of outputs left without load and a counting target in `tools/tools.mk`. That file is among synthesis's stamped inputs, so `make` synthesizes again, but no commit changes a command, script or setting of the layout's steps or a file that the sign-off reads.
+**Release 1.3.1** is a metal-only revision of release 1.3. The far die now answers its device's remote wake in suspend by driving the resume K itself, and it starts no transaction until the device has had 10 ms to recover from the far bus's reset or resume. The change is made with 14 of release 1.3's spare gates and changes only the metal and via layers: every cell, pad, pin and the outline stay release 1.3's. `rtl/` is release 1.3.1's RTL, and `make finish` rebuilds release 1.3's layout from `rtl/` with `eco/release_1_3_1.patch` taken back, then applies the change file `eco/release_1_3_1.eco` to its routed database. One `make signoff RELEASE=1` in a clean checkout of commit 4f6ef7e (run 77, 1:09:28) gave **SIGNOFF PASS** for `tortona` under the release bars: 32 checks passed with nothing open (rebuilt and levels had nothing to judge), the fault `bank_read_order`, 18 of 18 goals and 41 of 41 recorded figures included, with `[frozen]` base layers, ports, pins, pin order and outline against release 1.3's layout rebuilt from committed files, and all seven of the project's own checks on the final netlist passed. Commits after 4f6ef7e change documents, the picture's marks, the hand-off check's count of outputs left without load and a counting target in `tools/tools.mk`. That file is among synthesis's stamped inputs, so `make` synthesizes again, but no commit changes a command, script or setting of the layout's steps or a file that the sign-off reads. The commits that follow 7f89895 prepare release 1.4, which builds new base layers: release 1.3.1's layout is rebuilt from commit 4f6ef7e itself (`make release-1.3.1`), and the sign-off configuration's `[frozen]` table starts from it and keeps its ports, pins, pin order and outline, but not its base layers.
 
 | Release | Commit | Run | Sign-off | What changed |
 |---|---|---|---|---|
@@ -23,7 +23,7 @@ a 512x32 replay SRAM and a 64x64 endpoint state SRAM), 109 islands of spare cell
 | 1.3 | f576ea4 | 69 | SIGNOFF PASS, release bars | spare-cell islands, the RTL in `rtl/`, a metal-only trial, the kit's extra DRC rules on 1.2 and 1.3 |
 | 1.3.1 | 4f6ef7e | 77 | SIGNOFF PASS, release bars | metal only: the far die's remote wake and its device's recovery, on 14 spare gates |
 
-Earlier releases build from their commits: `git checkout d8fde52 && make signoff` for release 1.1, `git checkout 5e3bbf4 && make signoff` for release 1.2 and `git checkout f576ea4 && make signoff` for release 1.3. From this commit, `make release-1.3` rebuilds release 1.3's layout (the same `final.def`, `final.v` and `final.odb`, and a GDS equal but for its time stamps, run 72) and `make release-1.2` release 1.2's.
+Earlier releases build from their commits: `git checkout d8fde52 && make signoff` for release 1.1, `git checkout 5e3bbf4 && make signoff` for release 1.2 and `git checkout f576ea4 && make signoff` for release 1.3. `make release-1.3.1` rebuilds release 1.3.1's layout from commit 4f6ef7e itself: it exports that commit into `build/release_1_3_1/src`, runs its own `make finish` there with its own scripts and thread settings, and copies the final DEF, GDS, database and netlist, the synthesized netlist and the floorplan folder to `build/release_1_3_1` (final.def sha256 3eddf50b1da36fa6, as run 77, in about 6 minutes). `make release-1.3` and `make release-1.2` run that tree's own targets of the same names and copy their layouts to `build/release_1_3` and `build/release_1_2` (4ad6176073cb35fe and 257fb316e388cff6, as in runs/23_spare_flop_cost.rst). Later changes to `flow/` therefore leave the released layouts as they were, and the tree is exported and built again only when the commit named in the Makefile changes.
 
 ## What release 1.3.1 changes
 
@@ -93,7 +93,7 @@ Against release 1.3, setup, hold, the core clock's latency (2.39 ns) and skew (1
 Each item stands in `signoff/pending` or in the integration notes' known limits.
 
 - The spare cells number 5.5% of synthesis's logic cells and 3.5% of the placed ones, against about 1.5 to 2%, since a reach of 150 um sets the count (specification, Spare cells).
-- The spare flops cost 607 hold buffers and raise the core clock skew from 0.815 to 1.227 ns, since the trees that reach them shift whole units' clocks: the packet buffer's root gate carries 102 spare flops beside 118 registers and came 0.13 ns later, and hold buffers into the device engine rose from 99 to 921 (runs/23_spare_flop_cost.rst). A next base-layer release could clock the spare flops from a tree of their own. The activity of that measurement came from earlier sign-off runs' output folders, so `make spare-cost` needs `SPARE_COST_ACTIVITY_BEFORE` and `SPARE_COST_ACTIVITY_AFTER` from a power run of each layout.
+- The spare flops cost 607 hold buffers and raise the core clock skew from 0.815 to 1.227 ns, since the trees that reach them shift whole units' clocks: the packet buffer's root gate carries 102 spare flops beside 118 registers and came 0.13 ns later, and hold buffers into the device engine rose from 99 to 921 (runs/23_spare_flop_cost.rst). A next base-layer release could clock the spare flops from a tree of their own.
 - Four mutants of the command's draw survive, within the bars: `rxerror_in` never reset and the link
   start's request timer clear, both proved unreachable by `make mutant-proofs`; the link PHY loading a
   word without `word_complete`, which the equivalence check leaves undecided; and the bank arbiter's
@@ -140,9 +140,10 @@ IHP SG13G2 kit at `$PDK_ROOT`, Verilator, KLayout's Python module, Python 3 and 
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: sign-off of the lock, design, testbench, coverage and mutants; the testbench from random start values in both roles and its bad case; the bank order check and its bad case; release 1.3's RTL from the patch, checked against its file list, and its bad case; synthesis to placement with the spare-cell islands and its checks (no unconstrained endpoint, no unmatched constraint, legal SRAMs, connected supplies); equivalence of the placed netlist with the RTL; early sign-off of the placed design; the floorplan and scan check and its bad case; the bad cases of the split-net check, the spare-cell reach check, the spare-cell report and the spare-flop cost script |
 | `make finish` | release 1.3's layout (`make release-1.3`: synthesis, floorplan with the spare-cell islands, placement with scan, clock trees, routing, the timing ECO with its split-net repair and the GDS, about 6 minutes), the synthesis of `rtl/`, and the metal-only change of `eco/release_1_3_1.eco` on release 1.3's routed database with its fill and GDS (about 2 minutes) |
+| `make release-1.3.1`, `make release-1.3`, `make release-1.2` | the released layouts, rebuilt by commit 4f6ef7e's own make in `build/release_1_3_1/src` |
 | `make signoff` | the whole sign-off of release 1.3.1 with release 1.3's layout as the frozen start, the project's own checks on the final netlist and the power ratios (outside CI); `RELEASE=1` runs the command with the release bars |
 | `make spare-reach`, `make spare-report` | every logic cell's distance to the nearest island and each unit's free and used spares within reach, and the spare-cell report `doc/spare_cells.rst`, from the final DEF and the change file |
-| `make spare-cost` | the spare flops' clock skew over timed register pairs, hold buffers by launching and capturing unit and power split, on release 1.2's and 1.3's layouts |
+| `make spare-cost` | release 1.3.1's layout (`build/release_1_3_1`) against release 1.4's (`build/tortona`), each with the full-load activity of a power run that the target starts on it: core clock skew over timed register pairs apart from the spare flops and with them, the registers' latency range, each spare flop's latency beside the registers of its nearest unit, hold buffers by launching and capturing unit, and power with the spare cells and the spare clock apart (`SPARE_COST_BEFORE` and `SPARE_COST_AFTER` take other layout folders; about 5 minutes) |
 | `make unit-count` | the changed units synthesized alone from release 1.3's RTL and from `rtl/` |
 | `make power-workloads` | power of the full, partial and idle workloads at the typical corner, their trace and their ratios (`make power-workloads-slow` at the slow corner) |
 | `make handoff`, `make handoff-check` | the hand-off views, and their read-back against sign-off's figures |
