@@ -232,10 +232,11 @@ foreach inst [sta::network_leaf_instances] {
 }
 close $power
 
-# The spare clock's root gate and island gates have GATE tied low, and the timer takes the tie as a
-# constant that stops the clock below them. Their workload activity is written, then GATE is set to 1
-# and the spare cells' clock pins are read again, as a fix that switches the spare clock on would run
-# them. Power and every figure above stay as the base layers run.
+# The spare clock's gates are shut in the workload: release 1.4's root gate takes its enable from a flop
+# that loads 0, and a tied enable, as in an earlier plan, is a constant that the timer takes as a stopped
+# clock. Their workload activity is written, then GATE is set to 1 and the spare cells' clock pins are read
+# again, as a fix that switches the spare clock on would run them. Power and every figure above stay as the
+# base layers run.
 set spare_gates [open $out/spare_gates.tsv w]
 set gates 0
 foreach inst [$block getInsts] {

@@ -14,7 +14,7 @@ CLOCK = "core_clk"
 SPARE = re.compile(r"spare_(i\d{3}_|clock_)")
 ISLAND_GATE = re.compile(r"spare_i\d{3}_cgate$")
 SPARE_ROOT = "spare_clock_gate"
-SPARE_ROOT_CELLS = (SPARE_ROOT, "spare_clock_tielo", "spare_clock_tiehi")
+SPARE_ROOT_CELLS = (SPARE_ROOT, "spare_clock_enable", "spare_clock_tielo", "spare_clock_tiehi")
 HOLD = re.compile(r"hold\d+$")
 SUBUNITS = (("u_core.u_clock_reset.u_line_monitor.", "line_monitor"), ("u_core.u_utmi_port.u_line_control.", "line_control"))
 COMBINATIONAL = ("buffer", "inverter", "logic")
@@ -184,7 +184,7 @@ class Layout:
                 self.latency[instance] = late
             elif kind == "clock_gate":
                 self.clock_gates[instance] = late
-        self.spare_flops = sorted(name for name in self.clock_of if SPARE.match(name))
+        self.spare_flops = sorted(name for name in self.clock_of if SPARE.match(name) and name not in SPARE_ROOT_CELLS)
         self.spare_cells = sorted(name for name in self.master if SPARE.match(name))
         self.spare_gate_count = int(self.summary.get("spare_clock_gates", ["0"])[0])
 
@@ -389,11 +389,17 @@ def spare_clock(layout):
             else:
                 faults.append(f"{instance}/{pin} on spare clock net {net}")
     faults += [f"{gate}: clock not from {SPARE_ROOT}" for gate in islands if gate not in gates]
+    # Islands with a clock gate of their own hang their flops on it, the others on the spare clock's tree.
     for name in layout.spare_flops:
+        if name in SPARE_ROOT_CELLS:
+            continue
+        above = gate_above(layout, name)
         if name not in flops:
-            faults.append(f"{name}: clock from {gate_above(layout, name)}, not from an island gate under {SPARE_ROOT}")
-        elif not ISLAND_GATE.match(gate_above(layout, name)):
-            faults.append(f"{name}: clock from {gate_above(layout, name)}, not from an island gate")
+            faults.append(f"{name}: clock from {above}, not from the spare clock under {SPARE_ROOT}")
+        elif islands and not ISLAND_GATE.match(above):
+            faults.append(f"{name}: clock from {above}, not from an island gate")
+        elif not islands and above != SPARE_ROOT:
+            faults.append(f"{name}: clock from {above}, not from {SPARE_ROOT}")
     return {"tree": tree, "gates": gates, "flops": flops, "faults": faults}
 
 
@@ -491,10 +497,10 @@ def power_groups(layout, clock_share, spares):
 
     for name, figures in layout.power.items():
         add("total", figures)
-        if name in layout.clock_of and SPARE.match(name):
+        if name in SPARE_ROOT_CELLS:
+            add("spare clock root gate, enable flop and ties", figures)
+        elif name in layout.clock_of and SPARE.match(name):
             add("spare flops", figures)
-        elif name in SPARE_ROOT_CELLS:
-            add("spare clock root gate and ties", figures)
         elif name in tree:
             add("spare clock tree", figures)
         elif ISLAND_GATE.match(name):
