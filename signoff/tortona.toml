@@ -2,6 +2,9 @@ include = "signoff/tortona.limits.toml"
 name = "tortona"
 design = "design.json"
 
+# a whole die of 2.7 mm with its pad ring: the decks and extraction take several times a block's time
+patience = 4
+
 # the layout folder, which a run can change with -D layout=FOLDER
 [vars]
 layout = "build/tortona"
@@ -9,9 +12,6 @@ workload = "workload"
 window_start = "workload_start_ns"
 window_end = "workload_end_ns"
 power_corner = "typ_1p20V_25C"
-
-# a whole die of 2.7 mm with its pad ring: the decks and extraction take several times a block's time
-patience = 4
 
 [files]
 synth = "$layout/synth/tortona.v"
