@@ -25,16 +25,16 @@ tortona,bench_token_response_cycles,5
 tortona,bench_turnaround_max_utmi_clocks,7
 tortona,bench_workload_end_ns,1.18334e+06
 tortona,bench_workload_start_ns,208866
-tortona,cell_area_um2,955289
+tortona,cell_area_um2,926033
 tortona,core_area_um2,3.84862e+06
 tortona,die_area_um2,7.24686e+06
-tortona,excepted_endpoints,2568
+tortona,excepted_endpoints,2560
 tortona,exceptions,33
-tortona,hold_slack_ns,0.103001
+tortona,hold_slack_ns,0.106245
 tortona,max_delays_ns,8.695
 tortona,period_ns,8.695
-tortona,power_mw,34.0723
-tortona,setup_slack_ns,0.383008
+tortona,power_mw,32.687
+tortona,setup_slack_ns,0.366976
 tortona,synth_cells,31667
-tortona,timed_endpoints,47307
-tortona,wire_length_um,3.7665e+06
+tortona,timed_endpoints,47305
+tortona,wire_length_um,3.9332e+06
