@@ -738,10 +738,12 @@ Chain  Clock            Scan in              Scan out             Flops  Falling
 Metal-only changes
 ==================
 
-The base layers hold 109 islands of spare cells (specification, section Spare cells), so that a fix can
+The base layers hold 28 islands of spare cells (specification, section Spare cells), so that a fix can
 be made in the metal and via masks alone. ``make spare-report`` lists every spare cell from the final
-DEF with its island, place and what each pin is tied to (``doc/spare_cells.rst``). Every logic cell has
-an island within 150 um, which ``make spare-reach`` measures on the final DEF.
+DEF with its island, place and what each pin is tied to (``doc/spare_cells.rst``). ``make spare-reach``
+gives, for each unit that a fix is most likely to need, the free spare gates of each kind and the free
+spare flops within 150 um of the unit's cells, and the distance of every logic cell to its nearest
+island.
 
 A fix is made on the routed database, never by placing or routing the die again:
 
@@ -749,8 +751,11 @@ A fix is made on the routed database, never by placing or routing the die again:
    islands nearest the logic that it changes.
 2. For each spare input that the fix uses, disconnect it from its island's tie net. The tie cell and its
    other pins stay. Join the spare outputs to the nets they drive.
-3. A spare flop already runs on the root clock of the nearest unit. If the fix belongs to another clock,
-   move its CLK to a leaf of that clock, and if it needs a reset, move RESET_B from its tie to the
+3. The spare flops sit on the spare clock, which is stopped. A fix that uses a spare flop moves the data
+   input of ``spare_clock_enable`` from ``spare_clock_lo`` to ``spare_clock_hi``, its neighbour at the
+   clock root. From the next core clock edge every spare flop then takes the core clock, at a latency
+   within the units' own (specification, Clocks and modes). If the fix belongs to another clock, move
+   the flop's CLK to a leaf of that clock, and if it needs a reset, move RESET_B from its tie to the
    unit's reset.
 4. Route only the nets whose pins changed: remove their wires, route them incrementally, and put the
    metal fill back around them. Cells, fill cells and the front-end fill stay where they are.
@@ -758,39 +763,10 @@ A fix is made on the routed database, never by placing or routing the die again:
    the released layout under ``[frozen]`` with ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
    ``outline`` kept, so that any change outside the metal and via layers fails.
 
-Release 1.3.1 is made so. ``eco/release_1_3_1.eco`` lists each spare cell that the change uses, with
-the net on each of its pins, and each pin of the layout's own cells that moves to another net, with the
-RTL signal that each net carries. ``make finish`` takes release 1.3's layout (``make release-1.3``, which
-commit 4f6ef7e rebuilds in a tree of its own from its ``rtl/`` with ``eco/release_1_3_1.patch`` taken
-back), applies the file to its routed database,
-routes only the touched nets, fills and writes the GDS. The stage fails if a pin is not on the net that
-the file names, if a spare input leaves its tie without a word in the file, or if any cell is added,
-removed, moved or resized. The change uses 14 spare gates of islands 050, 052, 061, 071 and 072 and no
-spare flop:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Unit
-     - Spare gates
-     - Pins moved
-   * - the far die leaves suspend on its device's K
-     - line monitor
-     - 6 (and2, inv, two nor2, two or2)
-     - the data inputs of both state bits
-   * - the device engine leaves its own suspend on that wake
-     - device engine
-     - 1 (nor2)
-     - its ``suspended`` register's input
-   * - no transaction for 200 units after the reset or resume
-     - line monitor, device engine
-     - 7 (units compare and the start condition)
-     - one input of the transaction start
-
-``doc/spare_cells.rst`` marks the spares in use, and ``make spare-reach`` gives the free spares within
-reach of each unit. The next fix of this kind can use every other spare.
-
+Release 1.3.1 was made so on release 1.3's base layers, with 14 spare gates and no spare flop
+(``eco/release_1_3_1.eco``). Its change is in ``rtl/`` now, so release 1.4's base layers carry it in
+their logic and every spare of release 1.4 is free. ``make release-1.3.1`` rebuilds release 1.3.1's
+layout from its own commit.
 
 Known limits of this release
 ============================
