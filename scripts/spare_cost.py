@@ -817,7 +817,7 @@ def main():
 
     # power
     report.append("Cell power at the slow corner, full-load workload (mW)")
-    names = ["total", "spare flops", "spare gates and ties", "spare clock root gate and ties", "spare clock tree",
+    names = ["total", "spare flops", "spare gates and ties", "spare clock root gate, enable flop and ties", "spare clock tree",
              "spare island clock gates", "clock cells", "clock cells serving only spare flops",
              "clock share of the spare flops", "hold buffers", "other cells"]
     groups_before, groups_after = results["before"]["groups"], results["after"]["groups"]
@@ -836,7 +836,7 @@ def main():
 
     report.append("")
     report.append(f"change {change('total'):+.4f} mW: spare cells {change('spare flops', 'spare gates and ties'):+.4f}, "
-                  f"spare clock {change('spare clock root gate and ties', 'spare clock tree', 'spare island clock gates'):+.4f}, "
+                  f"spare clock {change('spare clock root gate, enable flop and ties', 'spare clock tree', 'spare island clock gates'):+.4f}, "
                   f"other clock cells {change('clock cells'):+.4f}, hold buffers {change('hold buffers'):+.4f}, "
                   f"other cells {change('other cells'):+.4f}")
     for label in layouts:
