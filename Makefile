@@ -720,6 +720,15 @@ check: $(BUILD)/placed.def
 check-bad-input: $(BUILD)/placed.def
 	@echo "check-bad-input: expecting the floorplan check to fail on tests/cases/routing_above_metal5.mk"
 	! $(CHECK_FLOORPLAN) --def $(BUILD)/placed.def --settings tests/cases/routing_above_metal5.mk
+	@echo "check-bad-input: expecting it to fail on a unit gate's test enable tied and a chain flop on the spare clock"
+	@mkdir -p $(CHECK_WORK)
+	sed -e 's/ ( u_core.u_clock_reset.u_device_engine_gate.u_cell SCE )//' \
+	  -e 's/^\( *- spare_clock_lo ( spare_clock_tielo L_LO )\)/\1 ( u_core.u_clock_reset.u_device_engine_gate.u_cell SCE )/' \
+	  -e 's/ ( u_core.u_host_engine.finish_op\\\[2\\\]$$_DFFE_PN1P_ CLK )//' \
+	  -e 's/^\( *- spare_clock ( spare_clock_gate GCLK )\)/\1 ( u_core.u_host_engine.finish_op\\[2\\]$$_DFFE_PN1P_ CLK )/' \
+	  $(BUILD)/placed.def > $(CHECK_WORK)/gate_enables_bad.def
+	@$(call expect_failure,$(CHECK_FLOORPLAN) --def $(CHECK_WORK)/gate_enables_bad.def --settings flow/config.mk,\
+	  gate_enables_bad,'not: .*spare_clock_gate.*u_device_engine_gate.u_cell')
 
 # the project's own sign-off checks, on the placed netlist until the final one exists
 CHECK_NETLIST ?= $(EQUIV_NETLIST)

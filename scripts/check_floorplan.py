@@ -356,8 +356,34 @@ def main():
                 scan_en_loads.add((comp, pin))
     gates = sorted(name for name, c in components.items() if c["master"] == "sg13g2_slgcp_1")
     stuck = [name for name in gates if (name, "SCE") not in scan_en_loads]
+
+    # A gate whose clock reaches only flops off the chains (the spare clock) needs no test enable.
+    def gated_loads(gate):
+        found, todo = [], [net_of.get((gate, "GCLK"))]
+        while todo:
+            for comp, pin in loads.get(todo.pop(), []):
+                master = components[comp]["master"] if comp in components else ""
+                if pin in ("X", "Y", "GCLK"):
+                    continue
+                if master.startswith(buffers) and pin == "A":
+                    todo.append(net_of.get((comp, "X")))
+                elif master.startswith("sg13g2_inv") and pin == "A":
+                    todo.append(net_of.get((comp, "Y")))
+                else:
+                    found.append((comp, pin, master))
+        return found
+
+    off_chain = []
+    for name in stuck:
+        below = gated_loads(name)
+        if below and all(pin == "CLK" and master.startswith("sg13g2_dfr") and comp not in chained
+                         for comp, pin, master in below):
+            off_chain.append(name)
+            print(f"check_floorplan: {name} clocks only {len(below)} flops off the chains, no test enable needed")
+    stuck = [name for name in stuck if name not in off_chain]
     verdict("clock gate test enables", gates and not stuck,
-            f"{len(gates) - len(stuck)} of {len(gates)} on scan_en, not: {stuck[:3]}")
+            f"{len(gates) - len(stuck) - len(off_chain)} of {len(gates)} on scan_en, {len(off_chain)} clocking "
+            f"only flops off the chains, not: {stuck[:3]}")
 
     # signal routing layers in the flow settings
     settings = read_settings(args.settings)
