@@ -9,7 +9,7 @@ unless named, from the command that the row gives.
 Release 1.3.1's tree, read first
 --------------------------------
 
-The tree of release 1.3.1's layout was read with ``make spare-cost-layouts`` (run 80, the ECO stage's
+The tree of release 1.3.1's layout was read with ``make spare-cost-layouts`` (run 82, the ECO stage's
 extraction of ``final.odb``), grouping the late clock arrival at every register by unit and by the root
 gate that its clock passes through:
 
@@ -60,7 +60,7 @@ Spare flops on a clock of their own
 
 The first layout hung the spare flops behind a clock gate in each island, with the gate's enable tied
 low, under a root gate whose enable was tied low too. Clock tree synthesis stopped in the trunk script
-(run 81): the spare flops had no clock arrival. The timer propagates a tie through the clock gate's
+(run 83): the spare flops had no clock arrival. The timer propagates a tie through the clock gate's
 state table, so ``spare_clock_gate/GCLK`` had the logic value 0 and carried no clock, and the command's
 ``constrained`` check would have failed on 112 unclocked registers, as runs/20 saw with tied clocks.
 The island gates were dropped and the root gate's enable now comes from a flop (``spare_clock_enable``)
@@ -77,29 +77,29 @@ Builds
    * - Run
      - Change
      - Result
-   * - 81
+   * - 83
      - islands with their own clock gates, enables tied low
      - clock tree synthesis stopped: the spare flops had no clock arrival
-   * - 82
+   * - 84
      - enable flop, 28 islands, every unit's registers brought to the latest unit's mean latency
      - ``electrical`` FAIL: the core clock's branching net carried nine loads (seven unit gates, the spare
        gate and the free line, limit 8); slack PASS (setup +0.349, hold +0.099 ns); the command's skew
        0.758 ns; pairs 0.600 / 0.662 ns; 1,502 hold buffers; the power check failed because the enable
        net and its flop shared the name ``spare_clock_enable``, which a Verilog netlist cannot hold
-   * - 83
+   * - 85
      - the spare gate and the free line on one shared buffer; the enable net renamed ``spare_clock_run``;
        the free branch's registers brought to the same latency
      - slack, clocks, electrical, constrained PASS; setup +0.340, hold +0.0997 ns; skew 0.770 ns; pairs
        0.565 / 0.587 ns; 1,509 hold buffers; full load 32.676 mW at typical
-   * - 84
+   * - 86
      - hold margin of the tree stage 0.1 to 0.07 ns
      - slack, clocks, electrical, constrained PASS; setup +0.367, hold +0.106 ns; skew 0.773 ns; link
        port skew 0.237 ns; pairs 0.535 / 0.522 ns; 1,414 hold buffers; full load 32.687 mW
-   * - 85
-     - run 84's layout rebuilt from commit ee37a09 in a folder of its own
+   * - 86
+     - run 86's layout rebuilt from commit ee37a09 in a folder of its own
      - the same ``final.def`` (sha256 1c59a4671cc4e3b7) and ``final.v``
 
-Run 83 missed the hold buffer target by one (1,509 against 1,508). Of its 726 hold buffers on scan
+Run 85 missed the hold buffer target by one (1,509 against 1,508). Of its 726 hold buffers on scan
 inputs, 360 sat between flops whose clocks arrive within 0.05 ns of each other or with the capture
 earlier, so the tree stage's margin of 0.1 ns, not skew, had bought them. That margin was set for the
 SRAM inputs to survive extraction, before the ECO stage repaired hold on the extracted wires with its own
@@ -109,7 +109,7 @@ at the fast corner stayed at +0.106 ns.
 Tree of release 1.4
 -------------------
 
-Run 84's layout, read as above:
+Run 86's layout, read as above:
 
 .. list-table::
    :header-rows: 1
@@ -160,5 +160,16 @@ Not measured here
   (the spare flops 2.503 ns, the host engine 2.623 ns).
 - The command's skew (0.773 ns) lies 0.24 ns above the pairs' measure (0.535 ns), where the two agreed
   within 0.02 ns on releases 1.2 and 1.3. The difference was not broken down.
-- Power was read at the typical corner with the command's power check alone (runs 83 and 84); the
+- Power was read at the typical corner with the command's power check alone (runs 85 and 86); the
   release run gives the split.
+
+Release
+-------
+
+Run 88 aimed the spare flops at the mean latency of the named units' registers rather than the latest
+unit's, to bring them inside the line monitor's range at the fast corner. The trunk change moved three
+delay cells and the hold buffers went from 1,414 to 1,628 (SRAM data inputs 436 to 587), so it was not
+kept, and the trial takes the island whose flops come nearest instead (run 89). Run 90 (``make
+spare-cost``) and run 95 (the release) were made on the layout of run 86, whose ``final.def`` every
+build since has repeated. ``make check-bist`` failed on the release's final netlist (run 95), which is
+open.

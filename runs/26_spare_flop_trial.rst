@@ -255,3 +255,32 @@ t14's own layout beyond the electrical check, so the trial's figures are not set
 was built on t14 and t14r only; the release run repeats it on the final layout of release 1.4, whose
 island sites may move, and must first check that islands 000 and 006 still lie beside their units and
 that each source register keeps its slack and fanout.
+
+On release 1.4's layout
+-----------------------
+
+The sections above were written on a development build of release 1.4 (``t14``) with island 000 for the
+line monitor. On the release layout (``final.def`` 1c59a4671cc4e3b7) the change file takes island 010
+instead, whose flops arrive nearest the unit's registers (run 89). ``make trial`` (run 92, 2:17) and
+``signoff run signoff/trial.toml --only frozen,equiv,rtl,slack,clocks,electrical,constrained``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - frozen (base layers, ports, pins, pin order, outline against release 1.4)
+     - PASS, 5 of 5
+   * - equiv, rtl
+     - PASS
+   * - slack, both modes, every corner
+     - PASS; setup +0.367 ns, hold +0.106 ns, as the base layers
+   * - clocks, electrical, constrained
+     - PASS
+   * - i010 flops, slow / fast (late arrival)
+     - 2.535 / 1.030 ns; line monitor 2.029 to 2.582 / 0.796 to 1.029 ns
+   * - i006 flops, slow / fast
+     - 2.542 / 1.040 ns; device engine 2.271 to 2.778 / 0.926 to 1.166 ns
+
+At the fast corner the line monitor's spare flops arrive 1 ps after the unit's latest register. Routing,
+antenna, DRC, LVS, power, IR and the gate-level runs were not run on the trial.

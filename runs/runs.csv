@@ -81,3 +81,19 @@ run,change,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 79,on run 77's layout: power-workloads-slow PASS (10.6%; 34.3%); handoff FAIL first on the net of one pin left by the change (_41266_/Y) and PASS 95 of 95 with the check of 9d470bf; pinout-check; spare-reach (worst 146.6 um; 14 spares in use); spare-report PASS,handoff,,,,,,
 80,make release-1.3.1: commit 4f6ef7e exported into build/release_1_3_1/src and its own make finish (6:12); final.def sha256 3eddf50b1da36fa6 as run 77; make release-1.3 and release-1.2 from the same tree: 4ad6176073cb35fe and 257fb316e388cff6 as runs 72 and 76; signoff --only frozen -D layout=build/release_1_3 against it: 4 of 4 (ports; pins; pin order; outline),release,,,,,,
 81,make spare-cost SPARE_COST_BEFORE=build/release_1_2 SPARE_COST_AFTER=build/release_1_3_1 with its own power runs (4:54): full load 32.709 and 34.072 mW at the typical corner; skew over timed register pairs 0.824 and 0.838 against 1.216 and 1.215 ns with and without the spare flops; registers 1.634 to 2.924 ns and with the 200 core clock spare flops the same; +0.659 mW at the slow corner (spare cells 0.303; clock 0.360; hold buffers 0.013) as run 76,measure,,,,,,
+82,release 1.3.1's core clock tree read before the plan (make spare-cost-layouts on build/tortona of run 77; the ECO stage's extraction; no layout change): unit means 2.218 to 2.736 ns; ungated registers 1.634 to 2.154 ns; 2 of the 4 largest pairs scan paths into SCD (runs/25),measure,,,,,,
+83,release 1.4 islands with a clock gate each and tied enables (placement; clock tree): clock tree synthesis stopped in the trunk script: the spare flops had no clock arrival since the timer took the tie as a constant through spare_clock_gate (GCLK logic value 0),cts,,,,,,
+84,enable flop spare_clock_enable; 28 islands; every unit at the latest unit's mean latency (build t14; signoff --only slack;clocks;electrical;constrained and --only power): electrical FAIL (fanout 9 at the core clock's branching net); power ERROR (an instance and a net both named spare_clock_enable); setup +0.349 ns; hold +0.099 ns; clock_skew_ns 0.758; pairs 0.600 and 0.662 ns; 1502 hold buffers,signoff,0.349,,0.099,,,
+85,shared buffer for the spare gate and the free line; enable net spare_clock_run; free registers at the common latency (t14): 4 PASS; setup +0.340 ns; hold +0.0997 ns; clock_skew_ns 0.770; pairs 0.565 and 0.587 ns; 1509 hold buffers; 32.676 mW,signoff,0.340,,0.0997,,,
+86,hold margin of the tree stage 0.07 ns (t14b; and t14c rebuilt from ee37a09 with the same final.def 1c59a4671cc4e3b7): 4 PASS; setup +0.367 ns; hold +0.106 ns; clock_skew_ns 0.773; link port skew 0.237 ns; pairs 0.535 and 0.522 ns; 1414 hold buffers; 32.687 mW,signoff,0.367,,0.106,,,
+87,sign-off record renewed on release 1.4's layout (build/tortona of 3be0856's flow; final.def 1c59a4671cc4e3b7): --only lock;design;bench;size;placement;routing;slack;exceptions;constrained;power;goals;parasitics;frozen;equiv;rtl --record: 15 PASS (13 min); frozen 4 of 4 against release 1.3.1 rebuilt; goals 18 of 18; setup +0.367 ns; hold +0.106 ns; 32.687 mW,signoff,0.367,,0.106,,,
+88,made before run 87: spare flops aimed at the mean latency of the named units' registers instead of the latest unit's (t14d; not kept): 1628 hold buffers (SRAM data inputs 436 to 587); pairs 0.633 and 0.716 ns; setup +0.340 ns; the trunk change went back,place,0.340,,,,,
+89,made before run 87: make trial on t14c with islands 000 and 006 (2:12) and with 010 and 006: spare flops in use at 2.564 (000) and 2.535 ns (010) against the line monitor's 2.029 to 2.582 ns at the slow corner; at the fast corner 1.045 and 1.030 ns against its latest 1.029 ns; island 010 kept,trial,,,,,,
+90,make spare-cost on release 1.3.1 (build/release_1_3_1) against release 1.4 (build/tortona) with its own power runs (4:21): pairs 1.216 and 1.215 against 0.535 and 0.522 ns; registers 1.634 to 2.924 against 2.210 to 2.887 ns; spare flops 2.418 to 2.570 ns with the spare clock on; 2115 against 1414 hold buffers; slow corner full load 25.324 against 24.651 mW (spare flops 0.302 to 0.0003; their clock share 0.716 to 0.002; clock cells 6.195 to 5.782),measure,,,,,,
+91,.ci/run on a clean clone of 3be0856 with an empty HOME (7:38): 15 passed; 1 failed: check (the floorplan check took spare_clock_gate's test enable on its tie for a fault); fixed in 05a5d7a,ci,,,,,,
+92,make trial on release 1.4 (2:17) and signoff run signoff/trial.toml --only frozen;equiv;rtl;slack;clocks;electrical;constrained: 7 PASS; frozen 5 of 5 against release 1.4's final.def; setup +0.367 ns; hold +0.106 ns at every corner in both modes as the base layers; 9 spares in use with the spare clock on,trial,0.367,,0.106,,,
+93,make spare-reach and make spare-report on release 1.4: PASS; 28 islands and 4 root cells; 676 spare cells (2.26% of 29975 logic cells; 10661 um2); every named unit 36 to 234 free gates and 8 to 52 free flops within 150 um; worst logic cell 401.3 um from an island (reported),spare,,,,,,
+94,the kit's extra DRC rules on release 1.4's GDS (build/tortona; the same final.def 1c59a4671cc4e3b7 as run 95; --only drc -j 2; 1:27): PASS 3 of 3,drc,,,,,0,
+95,release 1.4: make signoff RELEASE=1 in a clean checkout of 05a5d7a (build/ empty; 58 min): SIGNOFF PASS with the release bars (32 checks; frozen 4 of 4 against release 1.3.1 rebuilt; goals 18 of 18; record); own checks 6 of 7: check-bist FAIL (malformed answers after the memory test); idle 12.0% and partial 35.3%; gating 98.4%; IR 0.214%; coverage 95.98% and 94.39%; mutants 90.0% and 95.0%; clock_skew_ns 0.773,signoff,0.367,0.000,0.106,,0,
+96,.ci/run on a clean clone of 05a5d7a with an empty HOME (8:43): 16 passed; 0 failed,ci,,,,,,
+97,on run 95's checkout: make handoff; handoff-check PASS 95 items; pinout-check PASS; power-workloads-slow started and not finished before the documents were committed,handoff,,,,,,

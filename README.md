@@ -7,13 +7,13 @@ far end replays each transaction to the real device. Both keep data toggles, con
 split transactions coherent across the link. A strap picks the role at reset.
 
 The die runs a 115 MHz core clock, a 30 MHz UTMI+ 16-bit port to the PHY and an 8-bit double data rate
-link at 50 MHz. It has 31,903 standard cells before scan, ten SRAMs (eight 512x64 packet buffer banks,
-a 512x32 replay SRAM and a 64x64 endpoint state SRAM), 109 islands of spare cells and 84 pads on a
+link at 50 MHz. It has 31,667 standard cells before scan, ten SRAMs (eight 512x64 packet buffer banks,
+a 512x32 replay SRAM and a 64x64 endpoint state SRAM), 28 islands of spare cells and 84 pads on a
 2,692 um square die.
 
-![Routed die with the spare-cell islands marked in yellow, and in red where release 1.3.1 uses spares: pad ring, the eight packet buffer banks in the south, the state SRAM above them, the replay SRAM in the east and the monitor keep-out in the north-east corner](doc/layout.png)
+![Routed die of release 1.4 with its 28 spare-cell islands marked in yellow: pad ring, the eight packet buffer banks in the south, the state SRAM above them, the replay SRAM in the east and the monitor keep-out in the north-east corner](doc/layout.png)
 
-**Release 1.3.1** is a metal-only revision of release 1.3. The far die now answers its device's remote wake in suspend by driving the resume K itself, and it starts no transaction until the device has had 10 ms to recover from the far bus's reset or resume. The change is made with 14 of release 1.3's spare gates and changes only the metal and via layers: every cell, pad, pin and the outline stay release 1.3's. `rtl/` is release 1.3.1's RTL, and `make finish` rebuilds release 1.3's layout from `rtl/` with `eco/release_1_3_1.patch` taken back, then applies the change file `eco/release_1_3_1.eco` to its routed database. One `make signoff RELEASE=1` in a clean checkout of commit 4f6ef7e (run 77, 1:09:28) gave **SIGNOFF PASS** for `tortona` under the release bars: 32 checks passed with nothing open (rebuilt and levels had nothing to judge), the fault `bank_read_order`, 18 of 18 goals and 41 of 41 recorded figures included, with `[frozen]` base layers, ports, pins, pin order and outline against release 1.3's layout rebuilt from committed files, and all seven of the project's own checks on the final netlist passed. Commits after 4f6ef7e change documents, the picture's marks, the hand-off check's count of outputs left without load and a counting target in `tools/tools.mk`. That file is among synthesis's stamped inputs, so `make` synthesizes again, but no commit changes a command, script or setting of the layout's steps or a file that the sign-off reads. The commits that follow 7f89895 prepare release 1.4, which builds new base layers: release 1.3.1's layout is rebuilt from commit 4f6ef7e itself (`make release-1.3.1`), and the sign-off configuration's `[frozen]` table starts from it and keeps its ports, pins, pin order and outline, but not its base layers.
+**Release 1.4** is a new set of base layers on release 1.3.1's RTL (`rtl/`, unchanged), package, pads, pin order and outline. The spare flops have a clock of their own, stopped until a fix starts it, the islands are fewer and larger and sit beside the units that a fix is most likely to need, and every unit's clock is brought to one latency. One `make signoff RELEASE=1` in a clean checkout of commit 05a5d7a (run 95, 58 minutes) gave **SIGNOFF PASS** for `tortona` under the release bars: 32 checks passed (rebuilt and levels had nothing to judge), with `[frozen]` ports, pins, pin order and outline against release 1.3.1's layout rebuilt from its own commit, 18 of 18 goals and the renewed record. Six of the project's seven own checks passed; **`make check-bist` failed** on the final netlist (Open items). Commits after 05a5d7a change documents only.
 
 | Release | Commit | Run | Sign-off | What changed |
 |---|---|---|---|---|
@@ -22,78 +22,70 @@ a 512x32 replay SRAM and a 64x64 endpoint state SRAM), 109 islands of spare cell
 | 1.2 | 5e3bbf4 | 60 | SIGNOFF PASS, release bars | the far die's USB timers, the head's idle time, mutant tests, hand-off model |
 | 1.3 | f576ea4 | 69 | SIGNOFF PASS, release bars | spare-cell islands, the RTL in `rtl/`, a metal-only trial, the kit's extra DRC rules on 1.2 and 1.3 |
 | 1.3.1 | 4f6ef7e | 77 | SIGNOFF PASS, release bars | metal only: the far die's remote wake and its device's recovery, on 14 spare gates |
+| 1.4 | 05a5d7a | 95 | SIGNOFF PASS, release bars; own BIST check failed | new base layers: spare flops on a stopped clock of their own, 28 islands, one latency for every unit |
 
-Earlier releases build from their commits: `git checkout d8fde52 && make signoff` for release 1.1, `git checkout 5e3bbf4 && make signoff` for release 1.2 and `git checkout f576ea4 && make signoff` for release 1.3. `make release-1.3.1` rebuilds release 1.3.1's layout from commit 4f6ef7e itself: it exports that commit into `build/release_1_3_1/src`, runs its own `make finish` there with its own scripts and thread settings, and copies the final DEF, GDS, database and netlist, the synthesized netlist and the floorplan folder to `build/release_1_3_1` (final.def sha256 3eddf50b1da36fa6, as run 77, in about 6 minutes). `make release-1.3` and `make release-1.2` run that tree's own targets of the same names and copy their layouts to `build/release_1_3` and `build/release_1_2` (4ad6176073cb35fe and 257fb316e388cff6, as in runs/23_spare_flop_cost.rst). Later changes to `flow/` therefore leave the released layouts as they were, and the tree is exported and built again only when the commit named in the Makefile changes.
+`make release-1.3.1`, `make release-1.3` and `make release-1.2` rebuild those layouts from commit 4f6ef7e's own tree (release 1.3.1's final DEF sha256 3eddf50b1da36fa6, equal to run 77's, run 80). Earlier releases build from their commits (`git checkout d8fde52 && make signoff` and so on).
 
-## What release 1.3.1 changes
+## What release 1.4 changes
 
-| Change | Result | Run |
-|---|---|---|
-| Specification first: the far die drives the resume K on its device's wake within 1 ms (TURSM) for 21 ms (TDRSMDN), and waits 200 units (10.4 ms) after its bus's reset or resume (TRSTRCY, TRSMRCY) | specification (Suspend), interface (Line states), integration notes (PHY: the clock must restart within 0.85 ms) | |
-| Bench checks at the far die's UTMI and link pins, with a device that wakes remotely and a host with the shortest reset | fail on release 1.3's RTL (9 errors; recovery 1.2 units, no resume K after the wake), pass on release 1.3.1's; eight goals | 71, 74, runs/22 |
-| RTL written for metal | no new register (the same 8,737 register names); the wake enters the line monitor's state register at its data inputs, the recovery reads the unit count of the high-speed state | 74, runs/24 |
-| Metal-only stage from release 1.3's routed database | 14 spare gates of islands 050, 052, 061, 071 and 072, 6 pins moved, 40 nets routed again, 0 cells added, moved or resized; patched netlist equivalent to `rtl/` | 73, 77 |
-| Six versions of the change file, each read from the worst path of the one before | slow-corner setup on the flow's extraction from -0.547 to +0.382 ns (release 1.3: +0.382) | 73, runs/24 |
-| The spare flops' cost, measured on release 1.2's and 1.3's layouts (no layout change) | skew over timed register pairs 0.83 to 1.22 ns at the slow corner; hold buffers into the device engine 99 to 921; +0.66 mW at the slow corner (spare cells 0.30, clock 0.36, hold buffers 0.01) | 76, runs/23 |
+Figures are at the slow corner unless named, from `make spare-cost` (run 90, release 1.3.1 rebuilt against release 1.4, each with its own power run) and the sign-off runs named.
 
-The change file lists every spare cell, the net on each of its pins and the RTL signal it carries (integration notes, Metal-only changes). `doc/spare_cells.rst`, written by `make spare-report`, marks the spares in use, and `make spare-reach` gives the free spares within reach of each unit.
+| Figure | Release 1.2 | Release 1.3.1 | Release 1.4 | Target | Run |
+|---|---|---|---|---|---|
+| Core clock skew over timed register pairs (launch later / capture later) | 0.824 / 0.838 ns | 1.216 / 1.215 ns | 0.535 / 0.522 ns, with the spare flops the same | at most 0.838 ns | 81, 90 |
+| The command's `clock_skew_ns` | 0.815 ns | 1.227 ns | 0.773 ns | at most 0.815 ns | 60, 77, 95 |
+| Register latency, lowest to highest | 1.915 to 2.771 ns | 1.634 to 2.924 ns | 2.210 to 2.887 ns; spare flops 2.418 to 2.570 ns | | 90 |
+| Hold buffers | 1,508 | 2,115 | 1,414 (into the host engine 316, packet buffer 462, link framer 160, device engine 143) | at most 1,508 | 90 |
+| Full-load power, typical | 32.71 mW | 34.07 mW | 32.69 mW | at most 32.9 mW | 81, 95 |
+| Spare flops' clock pins and their clock share (slow) | 0 | 0.302 and 0.716 mW | 0.0003 and 0.002 mW | | 90 |
+| Spare cells | 0 | 1,635 (5.5% of 29,975 logic cells) | 676 (2.26%), 10,661 um2 | 1.5 to 2.5% | 93 |
+| Reach: free gates / flops within 150 um of each named unit | | at least 32 / 8 | line monitor 108 / 24, line control 36 / 8, host engine 234 / 52, device engine 162 / 36, endpoint table 216 / 48, SPI registers 180 / 40 | at least 20 / 8 | 93 |
+| Setup (func, slow) and hold (fast) | | +0.383 and +0.103 ns | +0.367 and +0.106 ns | within 0.05 ns | 95 |
+| Idle and partial load at typical | | 10.6%, 34.3% | 12.0%, 35.3% | 15%, 40% | 95 |
+
+The specification (Spare cells) estimated 1.5 to 2% of the logic cells for the spares, and release 1.3 needed 5.5% to bring every logic cell within 150 um of an island. Release 1.4 holds 2.26% and states reach per named unit. Other logic cells now lie up to 401 um from an island (median 157 um, reported). The plan and its choices are in the specification (Spare cells, Clocks and modes), the builds in `runs/25_release_1_4_base_layers.rst`, and the metal-only trial that takes four spare flops into use in `runs/26_spare_flop_trial.rst` (`make trial`, not shipped: frozen base layers, ports, pins, pin order and outline against release 1.4, equivalence and timing at every corner in both modes pass, run 92).
 
 ## Findings of this release
 
-| Finding | Test or run | Outcome |
+| Finding | Run | Outcome |
 |---|---|---|
-| The far die of release 1.3 reports BUS_REMOTE_WAKE but stays suspended, and its device engine stays stopped, since only the head's BUS_RESUME clears it | suspend run on release 1.3's RTL (run 71) | fixed in 1.3.1; the old known limit was only partly right |
-| The far die started a transaction 1.2 units after its bus reset and 1.0 unit after a resume | run 71 | fixed in 1.3.1 (201.7 and 201.3 units) |
-| The first change files loaded nets of little slack: the role register's buffer tree and the line's K term, both on the path to the output registers' clock gate | runs/24 | the wake is taken from nets off those paths, and the PHY's suspend and the status follow a cycle later |
-| A BUS_RESET that arrives while the far die sends a handshake starts the far reset with two UTMI clocks of the handshake's byte in chirp mode | a probe run of the bench | open, integration notes' known limits |
-| The hand-off check took the old inverter that the change left without load for an unannotated driver | `make handoff-check` | counted apart, like the open spare outputs |
-| The command's core clock skew figure is over register pairs: the project's own measure gives 0.824 and 1.216 ns against its 0.815 and 1.227 | `make spare-cost` (run 76) | recorded |
+| A tie on a clock gate's enable stops the clock for the timer, which would leave the spare flops unclocked | 83 | the enable comes from a flop that loads 0 at the first edge |
+| The core clock's branching net took nine loads with the spare gate (limit 8) | 84 | the spare gate and the free line share a buffer |
+| An instance and its net both named `spare_clock_enable` stopped the power check's netlist reader | 84 | net renamed `spare_clock_run` |
+| Half of the scan-input hold buffers sat between flops clocked alike: the tree stage's 0.1 ns margin bought them | 85, 86 | margin 0.07 ns, 1,509 to 1,414 hold buffers |
+| Aiming the spare flops at the named units' mean latency moved hold buffers from 1,414 to 1,628 | 88 | not kept; the hold-buffer count is sensitive to small clock changes |
+| The floorplan check took the spare clock gate's tied test enable for a fault | 91 | gates that clock only flops off the chains are exempt; a bad case covers it |
+| `patience` stood under `[vars]` in the sign-off configuration and never took effect | trial | moved to the top level |
+| The BIST check on the final netlist fails after the memory test | 95 | open |
 
 ## Targets and results
 
-Figures come from run 77 at commit 4f6ef7e unless the last column names another run. `runs/runs.csv`
-lists every run, and runs/signoff_summary.txt holds excerpts of the sign-off reports.
+Figures come from run 95 at commit 05a5d7a unless the last column names another run. `runs/runs.csv` lists every run, and runs/signoff_summary.txt holds excerpts of the sign-off reports.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at `slow_1p08V_125C`, 5% OCV, 0.25 ns uncertainty | setup slack >= 0 | +0.383 ns (func), +1.786 ns (shift) | 77 |
-| Hold at every corner, 50 ps uncertainty | hold slack >= 0 | +0.103 ns (fast) | 77 |
-| UTMI input and output delay | 14 ns and 15 ns | met | 77 |
-| Link input and output delay per edge | 4.0 ns | met; link port skew 0.221 ns against 0.6 ns | 77 |
-| Token to response | at most 9 core cycles | 5 cycles | 77, bench `workload` |
-| Full load, 13 bulk packets of 512 bytes per microframe | 6,656 bytes | 6,656 bytes | 77, bench `workload` and `far` |
-| Far disconnect (release 1.2 goal) | 2.0 to 2.5 us | 2.22 us | 77, bench `eco` |
-| Far response timeout (release 1.2 goals) | 736 to 816 bit times | 744 to 808 bit times over the PHY's bounds | 77, bench `eco` |
-| Far die's resume K after its device's remote wake (release 1.3.1 goals) | within 1 ms (TURSM), at least 20 ms (TDRSMDN) | 850.5 us with the PHY's 0.85 ms restart; 402.8 units (21.0 ms at the default); reported over the link 221 ns after the K | 77, bench `suspend` |
-| Far die's recovery after its bus's reset and resume (release 1.3.1 goals) | at least 10 ms (TRSTRCY, TRSMRCY), 200 units | 201.7 units after the reset, 201.3 after the resume, SOF in the meantime | 77, bench `suspend` |
-| Head's remote wake K toward the host (release 1.3.1 goals) | 1 to 15 ms, within 0.9 ms of the report | 38.4 units (2.0 ms), 850.7 us after the report | 77, bench `suspend` |
-| Cells before scan | about 30,000 | 31,667 for `rtl/`; the layout holds release 1.3's 31,903 and its spares | 77 |
-| Spare cells within reach of every logic cell | 150 um | 109 islands, worst 146.6 um; 14 spare gates in use; every candidate unit reaches at least 20 free spare gates and 8 free spare flops | 79, `make spare-reach` |
-| Metal-only change | base layers, ports, pins, pin order and outline of release 1.3 | 0 changes each; 0 cells added, removed, moved or resized; 96 nets rerouted | 77 |
-| Monitor keep-out, 300 x 300 um north-east | no cells, no routing below TopMetal1 | met, no island in it | 77, `make check`, `make spare-reach` |
-| Signals on Metal1 to Metal5 | Metal5 at most | met | 77 |
-| Flops behind clock gates | at least 90% | 98.4% of 8,737 flops, and of 8,955 with the 218 spare flops | 77, `make check-gating` |
-| Idle standard-cell power | at most 15% of full load | 1.55 mW, 10.6% at typical, 1.24 mW, 10.6% at slow | 77, `make power-workloads`; 79, slow |
-| Partial-load standard-cell power | at most 40% of full load | 4.98 mW, 34.3% at typical, 4.02 mW, 34.3% at slow | 77; 79 |
-| Full-load power at the typical corner | | 34.07 mW: 14.52 mW cells, 19.15 mW pads, 0.40 mW SRAMs (estimate) | 77 |
-| Static IR drop at 1.25 times full-load power | 2% per rail | 0.233% (2.80 mV) on VDD at full load (limit 1.6%) | 77 |
-| DRC and LVS | clean | DRC: 0 violations (591 rules and density); LVS: 27 of 27; the kit's extra rules: 0 violations of 863 rules and density on this GDS, as on release 1.3's and 1.2's | 77; 78 |
-| BIST and scan shift on the final netlist | pass | BIST: all ten SRAMs pass March C- in the bench run; scan: 8 chains, 8,737 flops, both strap settings, 218 spare flops off the chains | 77, `make check-bist`, `make check-scan` |
-| Outputs known after reset (four-state simulation) | none unknown | pass in both roles | 77, `make check-xprop` |
-| Testbench coverage | 90% of lines and branches | 95.97% of lines, 94.39% of branches (release 1.3: 95.58% and 93.79%) | 77 |
-| Mutants caught | 85% of all, 70% in control logic | 90.0% of all (27 of 30, 2 of them proved unreachable by the command), 95.0% in control logic (19 of 20), as in release 1.3 | 77 |
-| Testbench simulation time | under 40 s for all runs | 25.2 s (12 runs) | 77 |
-| RTL simulation from random start values | every seed passes | both roles, seeds 1 to 4: 8 of 8; the bank order check in both roles | `make ci` of the landing commit |
-| Hand-off views read back | every item, never optimistic | 95 of 95 items; at each corner 0 of 116 port slacks above the flat netlist, the lowest 0.0088 ns below; the 1,403 open spare outputs and the one output left without load counted apart | 79, `make handoff-check` |
-
-Against release 1.3, setup, hold, the core clock's latency (2.39 ns) and skew (1.23 ns) and the link port skew (0.221 ns) are unchanged, since the change's paths have at least 1.2 ns of setup slack and 0.24 ns of hold (runs/24_release_1_3_1.rst). Paths into the SRAMs are timed at the fast corner with their fast Liberty, which is characterized at -55 C, while the cells' fast corner is at -40 C; the kit has no SRAM view at -40 C.
+| Core clock at `slow_1p08V_125C`, 5% OCV, 0.25 ns uncertainty | setup slack >= 0 | +0.367 ns (func) | 95 |
+| Hold at every corner, 50 ps uncertainty | hold slack >= 0 | +0.106 ns (fast) | 95 |
+| Link input and output delay per edge | 4.0 ns | met; link port skew 0.237 ns against 0.6 ns | 86 |
+| Goals of releases 1.2 and 1.3.1 (far disconnect, response timeout, wake and recovery) | as in the configuration | 18 of 18 | 95 |
+| Cells before scan | about 30,000 | 31,667 | 95 |
+| Package, pads, pin order and outline | release 1.3.1's | frozen check: 0 changes | 95 |
+| Flops behind clock gates | at least 90% | 98.4% of 8,737 flops, and of 8,850 with the 113 spare flops | 95, `make check-gating` |
+| Static IR drop at 1.25 times full-load power | 2% per rail | 0.214% (2.56 mV) on VDD (limit 1.6%) | 95 |
+| DRC and LVS | clean | DRC 0 (591 rules and density), LVS pass; the kit's extra rules: 0 violations (run 94, 1:27 on this GDS) | 95, 94 |
+| Scan shift and outputs after reset | pass | 8 chains in both strap settings, 113 spare flops off the chains; no unknown output | 95 |
+| BIST on the final netlist | pass | **fail**: after the memory test the host sees malformed answers | 95 |
+| Testbench coverage | 90% | 95.98% lines, 94.39% branches | 95 |
+| Mutants caught | 85%, 70% in control | 90.0%, 95.0% (the same four survivors) | 95 |
 
 ## Open items
 
 Each item stands in `signoff/pending` or in the integration notes' known limits.
 
-- The spare cells number 5.5% of synthesis's logic cells and 3.5% of the placed ones, against about 1.5 to 2%, since a reach of 150 um sets the count (specification, Spare cells).
-- The spare flops cost 607 hold buffers and raise the core clock skew from 0.815 to 1.227 ns, since the trees that reach them shift whole units' clocks: the packet buffer's root gate carries 102 spare flops beside 118 registers and came 0.13 ns later, and hold buffers into the device engine rose from 99 to 921 (runs/23_spare_flop_cost.rst). A next base-layer release could clock the spare flops from a tree of their own.
+- `make check-bist` fails on release 1.4's final netlist (run 95): after the memory test the bench's host sees malformed answers and the link peer restarts. The command's own gate-level runs of the bench on the same netlist pass (24 of 24), and the check passed on release 1.3.1. The cause was not found in this release, and the check stays in as a listed miss (`signoff/pending` does not hold it, since it is not the command's check).
+- The spare flops in use arrive 1 ps after the line monitor's latest register at the fast corner (1.030 against 1.029 ns, island 010), inside its range at the slow corner; the device engine's lie inside at both (runs/26_spare_flop_trial.rst).
+- The hold-buffer count moves by about 15% with small changes to the clock tree (run 88), so 1,414 holds for this layout and not for a rebuilt variant.
+- After run 95, in the same checkout: `make handoff`, `make handoff-check` (PASS, 95 items) and `make pinout-check` (PASS) ran (run 97); `make power-workloads-slow` had not finished when this commit was made, so the slow-corner idle and partial ratios of release 1.4 are not measured.
 - Four mutants of the command's draw survive, within the bars: `rxerror_in` never reset and the link
   start's request timer clear, both proved unreachable by `make mutant-proofs`; the link PHY loading a
   word without `word_complete`, which the equivalence check leaves undecided; and the bank arbiter's
@@ -139,11 +131,12 @@ IHP SG13G2 kit at `$PDK_ROOT`, Verilator, KLayout's Python module, Python 3 and 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: sign-off of the lock, design, testbench, coverage and mutants; the testbench from random start values in both roles and its bad case; the bank order check and its bad case; release 1.3's RTL from the patch, checked against its file list, and its bad case; synthesis to placement with the spare-cell islands and its checks (no unconstrained endpoint, no unmatched constraint, legal SRAMs, connected supplies); equivalence of the placed netlist with the RTL; early sign-off of the placed design; the floorplan and scan check and its bad case; the bad cases of the split-net check, the spare-cell reach check, the spare-cell report and the spare-flop cost script |
-| `make finish` | release 1.3's layout (`make release-1.3`: synthesis, floorplan with the spare-cell islands, placement with scan, clock trees, routing, the timing ECO with its split-net repair and the GDS, about 6 minutes), the synthesis of `rtl/`, and the metal-only change of `eco/release_1_3_1.eco` on release 1.3's routed database with its fill and GDS (about 2 minutes) |
+| `make finish` | release 1.4's layout from `rtl/`: synthesis, floorplan, placement with scan and the spare-cell islands, clock trees with the spare clock, routing, the timing ECO and the GDS (about 7 minutes) |
 | `make release-1.3.1`, `make release-1.3`, `make release-1.2` | the released layouts, rebuilt by commit 4f6ef7e's own make in `build/release_1_3_1/src` |
-| `make signoff` | the whole sign-off of release 1.3.1 with release 1.3's layout as the frozen start, the project's own checks on the final netlist and the power ratios (outside CI); `RELEASE=1` runs the command with the release bars |
+| `make signoff` | the whole sign-off of release 1.4 with release 1.3.1's layout (`make release-1.3.1`) as the frozen start, the project's own checks on the final netlist and the power ratios (outside CI); `RELEASE=1` runs the command with the release bars |
+| `make trial` | the unshipped metal-only trial of `eco/trial_1_4.eco` on release 1.4's routed database, with the spare flops' latency; `signoff/trial.toml` judges it |
 | `make spare-reach`, `make spare-report` | every logic cell's distance to the nearest island and each unit's free and used spares within reach, and the spare-cell report `doc/spare_cells.rst`, from the final DEF and the change file |
-| `make spare-cost` | release 1.3.1's layout (`build/release_1_3_1`) against release 1.4's (`build/tortona`), each with the full-load activity of a power run that the target starts on it: core clock skew over timed register pairs apart from the spare flops and with them, the registers' latency range, each spare flop's latency beside the registers of its nearest unit, hold buffers by launching and capturing unit, and power with the spare cells and the spare clock apart (`SPARE_COST_BEFORE` and `SPARE_COST_AFTER` take other layout folders; about 5 minutes) |
+| `make spare-cost` | the spare flops' cost on release 1.3.1's and 1.4's layouts: skew over timed register pairs, hold buffers by unit, power split, each from power runs that it starts itself |
 | `make unit-count` | the changed units synthesized alone from release 1.3's RTL and from `rtl/` |
 | `make power-workloads` | power of the full, partial and idle workloads at the typical corner, their trace and their ratios (`make power-workloads-slow` at the slow corner) |
 | `make handoff`, `make handoff-check` | the hand-off views, and their read-back against sign-off's figures |
