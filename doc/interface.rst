@@ -156,8 +156,10 @@ Receive
   the next packet must come 2 or more clocks after it fell.
 * A packet whose PID check fails is ignored whole and counted in STAT_TOKEN_ERRORS.
 * A token (OUT, IN, SETUP, PING, SOF) must be exactly 3 bytes and a SPLIT exactly 4. A token or split with
-  a bad CRC5, ``utmi_rxerror`` or another length is dropped and counted in STAT_TOKEN_ERRORS. A handshake
-  of another length than 1 byte is ignored.
+  a bad CRC5, ``utmi_rxerror`` or another length is dropped and counted in STAT_TOKEN_ERRORS. A token
+  whose ``utmi_rxerror`` comes in the clock after its last word is answered and not counted, because the
+  token entry is written before ``utmi_rxactive`` falls. A handshake of another length than 1 byte is
+  ignored.
 * A data packet with at least 2 bytes after the PID and a bad CRC16 is counted in STAT_CRC_ERRORS.
 
 Transmit and armed handshakes
@@ -171,10 +173,10 @@ Transmit and armed handshakes
 * If the PHY takes a word and the next is not there, ``utmi_txvalid`` drops and the rest of the packet
   is discarded, so the receiver sees a bad CRC16.
 * An ARM stores a handshake PID. Any received packet with a token-class PID (good or bad CRC5) clears it,
-  and so does DISARM. A data packet with a good CRC16 and no error, while armed, sends the armed PID with
-  ``utmi_txvalid`` rising 2 UTMI clocks after ``utmi_rxactive`` falls at the pins, and uses the arm up.
-  An ARM that arrives within 3 UTMI clocks after such a packet ended is sent at once. After a bad CRC16
-  nothing is sent and the arm stays until the next token.
+  and so does DISARM. A data packet with a good CRC16 and no error, while armed, sends the armed PID and
+  uses the arm up. The ``utmi_txvalid`` register rises for it at the third rising edge of ``utmi_clk`` at
+  which ``utmi_rxactive`` is 0 at the pins. An ARM that arrives within 3 UTMI clocks after such a packet
+  ended is sent at once. After a bad CRC16 nothing is sent and the arm stays until the next token.
 * A TOKEN or DATA_END entry with [23] set awaits an answer. Counting the rising edge of ``utmi_clk`` at
   which the ``utmi_txvalid`` register falls at the end of that packet as edge 0, the UTMI port writes a
   NO_ANSWER entry if its ``utmi_rxactive`` input register has not been 1 at any edge up to and including
@@ -323,7 +325,7 @@ head's bus reset threshold stays at CHIRP_TIME / 16.
      - 64 ticks
      - 255 to 261 core cycles from the pin (2.22 to 2.27 us)
      - 2.0 to 2.5 us
-   * - detach after a link restart (head)
+   * - detach time (head): detached in a row before attaching after a link restart
      - 63 units
      - 3.29 ms
      - none (the project's own)
@@ -382,10 +384,11 @@ above (termselect 1 with both pull-downs on, the full-speed host terminations), 
 attached again pulls the line to J and is debounced as at power-up.
 
 The head attaches when CONTROL.usb_attach is 1 and takes no bus reset before the line has shown J once.
-It stays detached while the far die last reported BUS_DISCONNECT and for the detach time after each link
-restart. SUSPEND_TIME is the time without receive activity after which the head checks for suspend or
-reset. At high speed the line must also show SE0 (squelch) all that time, so that the host's chirps,
-which go on to the end of its bus reset after the head has entered high speed, count as activity.
+It stays detached while the far die last reported BUS_DISCONNECT, and after each link restart it stays
+detached until it has been detached for 63 chirp units in a row (the detach time). SUSPEND_TIME is the
+time without receive activity after which the head checks for suspend or reset. At high speed the line
+must also show SE0 (squelch) all that time, so that the host's chirps, which go on to the end of its bus
+reset after the head has entered high speed, count as activity.
 
 
 Link wire
@@ -402,6 +405,7 @@ byte 0 (``word[7:0]``) and byte 2 on rising edges, bytes 1 and 3 on falling edge
   words inside.
 * A word is complete only when all four bytes carry ``ctl`` 1. The first word boundary with ``ctl`` 0 ends
   the frame. If ``ctl`` drops inside a word, that word is dropped and the frame ends short.
+* A frame already under way when the link side leaves reset is dropped and counted as damaged.
 * The transmitter sends one word every two link cycles and idle words whenever nothing is sent.
 
 
@@ -480,8 +484,9 @@ Sending and receiving
        carried ack_next, or 230 core cycles (2 us) after it became owed, and at once after a duplicate;
        every frame sent also acknowledges
    * - NAK
-     - on a damaged frame or a sequence gap while the link is up, once per episode (no further NAK until a
-       frame is taken in order); a duplicate is dropped and answered with an ACK
+     - on a damaged frame or a sequence gap while the link is up, once per episode; a frame taken in
+       order ends the episode and drops a NAK not yet sent; a duplicate is dropped and answered with an
+       ACK
    * - replay
      - on a NAK whose ack_next lies between the last acknowledgement and the next sequence number, on a
        resume, and after 2,300 core cycles (20 us) without acknowledgement progress while frames are
@@ -581,11 +586,13 @@ Link messages
      - far to head
      - [3:0] PID (ACK, NAK, NYET, STALL, ERR), [9:4] key
      - none
-     - the hub's answer to a complete-split; the data itself comes as a DATA frame
+     - the hub's answer to an IN complete-split, whose data comes as a DATA frame; a split OUT's outcome
+       comes as MSG_RESULT
 
-The far end also sends zero-length DATA frames in order with the IN data of an entry, each using one head
-IN credit and freed with MSG_IN_FREE: PID MDATA answers each MSG_ENDPOINT_FLUSH, PID STALL reports a
-stalled IN endpoint and PID ERR an IN endpoint dead after three tries.
+The far end also sends markers in order with the IN data of an entry, each using one head IN credit and
+freed with MSG_IN_FREE. A marker is a DATA frame with length 0 and CRC16 0. PID MDATA answers the entry's
+MSG_ENDPOINT_FLUSH messages in order, one marker each, PID STALL reports a stalled IN endpoint and PID ERR
+an IN endpoint dead after three tries.
 
 
 SPI
@@ -632,7 +639,8 @@ registers are ignored. Every register resets to 0 unless a default is given.
    * - 0x0003
      - IRQ_STATUS
      - write 1 to clear: [0] far_done (MSG_REG_DATA received), [1] bist_done, [2] link_restart, [3] bus
-       reset seen (head), [4] suspend seen (head), [5] resume (head) or remote wake (far) seen,
+       reset seen (head), [4] suspend seen (head), [5] resume seen in suspend (head, not set by the
+       host's resume that follows the head's own remote wake) or remote wake seen (far),
        [6] endpoint_error
    * - 0x0004
      - IRQ_ENABLE
@@ -654,7 +662,7 @@ registers are ignored. Every register resets to 0 unless a default is given.
      - [19:0] core cycles, default 345000 (3 ms)
    * - 0x0010
      - STAT_TOKENS
-     - tokens answered (head; 0 at the far die)
+     - tokens answered or armed (head; 0 at the far die)
    * - 0x0011
      - STAT_NAKS
      - NAK answers, handshake or armed (head; 0 at the far die)
@@ -748,15 +756,16 @@ Head answers
    * - OUT
      - armed ACK when there is room (far credit, free local slot, entry queue below 4, data-frame queue
        below 7), armed NYET when the packet takes the last of any of these, armed NAK otherwise; STALL
-       when halted; none when dead. A bad CRC16, an error, a packet over 512 bytes or a missing data packet
-       gives the reservation back.
+       when halted; none when dead. The entry queue counts the entry's packets from the armed answer to
+       their MSG_RESULT. A bad CRC16, an error, a packet over 512 bytes or a missing data packet gives the
+       reservation back.
    * - PING
      - ACK, NAK or STALL by the OUT test
    * - SETUP
      - armed ACK unless no entry matches or the entry is dead
    * - start-split, bulk or control
      - armed ACK (data stored and forwarded); NAK without room; ACK with the data dropped when halted or
-       dead
+       dead; when halted the kept answer becomes STALL
    * - start-split, periodic
      - no handshake; without room the data is dropped and the kept answer becomes NAK
    * - complete-split, OUT or SETUP
@@ -878,8 +887,8 @@ Where requests meet
        read may never complete. Read STATUS.far_done with a timeout, and configure the far die again after
        IRQ_STATUS.link_restart.
    * - two far accesses
-     - One is in flight at a time; an access issued while the previous one still waits for the link is
-       dropped.
+     - One is in flight at a time; an access issued while the previous one still waits to be taken into a
+       link frame is dropped.
    * - an interrupt event and a write 1 to clear in the same cycle
      - The event wins and the bit stays set.
    * - ACK, NAK or INIT and a full replay SRAM
@@ -903,8 +912,9 @@ core is in reset. The first access after a reset ends is taken normally.
    * - ``rst_n``
      - Every register takes its reset value, the role is sampled again and the fresh flag is set. At the
        next link round both dies restart: both engines flush, all credits return, IRQ_STATUS.link_restart
-       is set at both dies and the head detaches for 63 chirp units. The endpoint table is empty and must
-       be configured again at both dies.
+       is set at both dies and the head stays detached until it has been detached for the detach time
+       (`Line states`_). The reset die's endpoint table is empty. The die that was not reset keeps its
+       table, but configure both dies again all the same.
    * - CONTROL.utmi_reset
      - ``utmi_reset`` is 1 and the UTMI port and both UTMI crossings stay in reset while the bit is 1.
        Entries in the crossings are lost. The core keeps its endpoint table, queued data, credits and
