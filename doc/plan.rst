@@ -185,7 +185,8 @@ count seen.
 
 USB allows a responder 192 bit times between the end of a packet and the start of its answer at the
 connector. One bit time is 2.083 ns, a UTMI clock is 16 bit times and a core cycle 4.17. The chip's
-share runs from the last token word at the UTMI pins to ``utmi_txvalid`` at the pins:
+share is at most 7 UTMI clocks, from the rising edge of ``utmi_clk`` after which the PHY drives the
+token's last word to the rising edge at which the ``utmi_txvalid`` register rises:
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +194,10 @@ share runs from the last token word at the UTMI pins to ``utmi_txvalid`` at the 
    * - Step
      - Time
      - Bit times
-   * - input register
+   * - input register takes the last word
+     - 1 UTMI clock
+     - 16
+   * - UTMI_TOKEN written into the receive crossing
      - 1 UTMI clock
      - 16
    * - receive crossing
@@ -202,25 +206,32 @@ share runs from the last token word at the UTMI pins to ``utmi_txvalid`` at the 
    * - token path, at most
      - 9 core cycles
      - 37.6
-   * - transmit crossing, falling-edge first stage
-     - 1.5 UTMI clocks
-     - 24
+   * - wait for the transmit crossing's falling-edge first stage
+     - to the next falling edge of ``utmi_clk``
+     - 5.9
+   * - transmit crossing, second stage
+     - 0.5 UTMI clock
+     - 8
    * - ``utmi_txvalid`` register
      - 1 UTMI clock
      - 16
-   * - sum, rounded up to whole UTMI clocks
+   * - sum
      - 7 UTMI clocks (233 ns)
      - 112
 
-The answer entry is written on a core edge and taken on a UTMI edge, so the sum of 6.6 clocks rounds up
-to 7. Measured on the UTMI port with the real crossing at 40 random phases, the chip's share is about
-5.9 UTMI clocks at 5 core cycles and 6.9 at 9. What remains of the 192 bit times, 80, is the PHY's share
-for its receive-end and transmit-start delays, which the integration notes state as a requirement.
+The receive crossing and the token path take at most 12 core cycles (3.13 UTMI clocks) from the edge
+at which UTMI_TOKEN is written, so the answer entry is always in time for the falling edge of
+``utmi_clk`` 3.5 UTMI clocks after that edge, and the rows add up to 7 whole UTMI clocks.
+Measured on the UTMI port with the real crossing at 40 random phases, from the last token word at the
+pins to ``utmi_txvalid`` at the pins, the chip's share is about 5.9 UTMI clocks at 5 core cycles and 6.9
+at 9. What remains of the 192 bit times, 80, is the PHY's share for its receive-end and transmit-start
+delays, which the integration notes state as a requirement.
 
 Handshakes after a data packet never enter the core. When the token arrives the core arms the answer
 (ACK, NYET or NAK after OUT data at the head, ACK after IN data at the far end, into a slot reserved
-beforehand), and the UTMI port sends it 32 bit times after ``utmi_rxactive`` falls if the CRC16 was
-good, and nothing if it was bad.
+beforehand). The UTMI port sends it if the CRC16 was good, with the ``utmi_txvalid`` register rising
+at most 48 bit times after ``utmi_rxactive`` falls at the pins, and nothing if it was bad. The
+interface, section Transmit and armed handshakes, gives the exact edge.
 
 At full load the host runs 13 interleaved bulk transactions of 512 bytes per microframe, 7 IN and
 6 OUT. A microframe has 60,000 bit times. With ``p`` bit times of PHY delay per answer:
@@ -238,16 +249,18 @@ At full load the host runs 13 interleaved bulk transactions of 512 bytes per mic
      - 2,376
    * - 7 IN answers at 5 core cycles, 6 UTMI clocks each (96)
      - 672
-   * - 6 armed handshakes (32 each)
-     - 192
+   * - 6 armed handshakes (48 each)
+     - 288
    * - PHY delay in 13 answers
      - 13 ``p``
    * - total
-     - 58,872 + 13 ``p``
+     - 58,968 + 13 ``p``
 
-At ``p`` = 80 only 88 bit times per microframe are left for the host's own scheduling, which no host
-controller packs that tightly. At ``p`` = 50, 478 bit times are left, so full line rate is specified for
-a PHY within 50 bit times, and the testbench's PHY model uses that figure.
+At ``p`` = 80 the sum exceeds the microframe by 8 bit times. At ``p`` = 50, 382 bit times are left for
+the host's own scheduling, so full line rate is specified for a PHY within 50 bit times, and the
+testbench's PHY model uses that figure. End to end the rate is that of the far bus, which carries 13
+transactions a microframe while its device answers within the PHY figures above and sends its packets
+without gaps.
 
 
 Endpoint table and state pipeline
@@ -305,7 +318,7 @@ link or the datapath is caught by the receiving USB agent.
    * - control
      - 59 to 62
      - 4
-     - SETUP data and control-transfer data
+     - SETUP data and control OUT data; a control entry's IN data uses the IN pool and its credits
    * - SETUP store
      - 63
      - 64 one-word stores
@@ -494,10 +507,11 @@ wake K toward the host when the report arrives, and the host then resumes its ow
 
 After the far bus's reset and after its resume, the device has 10 ms of recovery before it must answer
 (USB 2.0, section 9.2.6.2, TRSTRCY and TRSMRCY). The far die sends SOF from the end of the reset or resume
-on, and starts no transaction until the recovery time has passed, timed from that end on its own bus.
-The host's own wait is not enough, because the host's reset and resume may end before the far bus's.
-In the meantime the head answers the host from its store as at any other time: an IN gets NAK until the
-far die has fetched data, and OUT and SETUP packets are taken as credits allow and wait at the far end.
+on, the first SOF within one microframe of that end, and starts no transaction until the recovery time
+has passed, timed from that end on its own bus. The host's own wait is not enough, because the host's
+reset and resume may end before the far bus's. In the meantime the head answers the host from its store
+as at any other time: an IN gets NAK until the far die has fetched data, and OUT and SETUP packets are
+taken as credits allow and wait at the far end.
 
 The durations and line encodings are in the interface, section Line states.
 
