@@ -127,10 +127,11 @@ This release specifies no ramp order between VDD and IOVDD. Power each die up as
 While the core is in reset the die drives ``utmi_reset`` high, so the PHY is held in reset too, and it
 drives ``link_tx_data`` and ``link_tx_ctl`` low. The two dies can be powered in either order and at
 different times. Whenever a die comes out of reset, the next link initialisation restarts both dies:
-both flush their queued data and credits, IRQ_STATUS.link_restart is set at both, and the head detaches
-from the host for 63 chirp units, so that the host enumerates again. The link comes up once both dies are
-out of reset, both serializers assert ``link_lock`` and the initialisation round ends (STATUS.link_up).
-The head's microcontroller then configures both dies as in `Bringing the link up`_.
+both flush their queued data and credits, IRQ_STATUS.link_restart is set at both, and the head stays
+detached from the host until it has been detached for 63 chirp units in a row, so that the host
+enumerates again. The link comes up once both dies are out of reset, both serializers assert
+``link_lock`` and the initialisation round ends (STATUS.link_up). The head's microcontroller then
+configures both dies as in `Bringing the link up`_.
 
 
 Clocks
@@ -185,9 +186,10 @@ PHY
 ===
 
 USB allows a responder 192 bit times from the end of the host's packet to the start of its answer at the
-connector. The die takes at most 112 of them, counted from the last token word at the UTMI pins to
-``utmi_txvalid`` at the pins (the specification, section Token path and turnaround, derives the figure).
-Therefore:
+connector. The die takes at most 7 UTMI clocks (112 bit times) of them, from the rising edge of
+``utmi_clk`` after which the PHY drives the token's last word to the rising edge at which the
+``utmi_txvalid`` register rises (the specification, section Token path and turnaround, derives the
+figure). Therefore:
 
 * the PHY's receive-end delay and transmit-start delay together, with the cable, must not exceed 80 bit
   times (167 ns),
