@@ -454,7 +454,9 @@ Link frames
      - 3
      - yes
      - word0 [3:0] PID, [5:4] class (0 data, 2 control), [11:6] = 0; word 1 = {CRC16[15:0], key[5:0],
-       length[9:0]}; payload = the packet without its CRC16
+       length[9:0]}; payload = the packet without its CRC16. The PID is the packet's data PID, SETUP for a
+       SETUP's data. Class is 2 for every frame of a control entry from the head and 0 for every frame from
+       the far die.
    * - MESSAGE
      - 4
      - yes
