@@ -160,6 +160,11 @@ module endpoint_table
   // scan mask
   logic [N-1:0] scan_mask;
 
+  // state word clear
+  logic [INDEX_BITS:0] clear_count;
+  logic clearing;
+  logic clear_write;
+
   // compare every entry against the token
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -278,7 +283,7 @@ module endpoint_table
   assign register_ok = register_pending & ~(token_window & (reg_address[7:2] == match_key));
   assign choose_register = register_ok & (~engine_ok | prefer_register);
   assign choose_engine = engine_ok & ~choose_register;
-  assign port_free_for_update = ~token_read & ~token_port_write & ~write_pending & ~update_stage2 & ~update_stage3;
+  assign port_free_for_update = ~clearing & ~token_read & ~token_port_write & ~write_pending & ~update_stage2 & ~update_stage3;
   assign op_fire = port_free_for_update & (choose_register | choose_engine) & clock_on;
   assign update_ready = port_free_for_update & choose_engine & clock_on;
 
@@ -466,7 +471,22 @@ module endpoint_table
     state_ram_clocked : assert final ((rst_n !== 1'b1) | ~(bist_active ? bist_request : ram_request) | clock_on);
   end
 
-  // state SRAM port: token read, token write, pending write, operation read
+  // Clear every state word after reset and after a memory test of the state SRAM, since
+  // neither leaves it at 0. Operations wait until the last word is written.
+  assign clearing = (32'(clear_count) < N) & ~bist_active;
+  assign clear_write = clearing & clock_on & ~token_read & ~token_port_write & ~write_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_count <= '0;
+    end else if (bist_active) begin
+      clear_count <= '0;
+    end else if (clear_write) begin
+      clear_count <= clear_count + 1'b1;
+    end
+  end
+
+  // state SRAM port: token read, token write, pending write, clear, operation read
   always_comb begin
     ram_request = 1'b0;
     ram_write = 1'b0;
@@ -483,6 +503,11 @@ module endpoint_table
     end else if (write_pending) begin
       ram_request = 1'b1;
       ram_write = 1'b1;
+    end else if (clear_write) begin
+      ram_request = 1'b1;
+      ram_write = 1'b1;
+      ram_address = 6'(clear_count);
+      ram_write_data = '0;
     end else if (op_fire) begin
       ram_request = 1'b1;
       ram_address = choose_engine ? update_key : reg_address[7:2];
@@ -536,6 +561,6 @@ module endpoint_table
   assign poll_vector = entry_valid & entry_poll;
 
   // keep the clock while anything is in flight
-  assign clock_request = engine_request | register_hit | bist_active | token_read | token_window | update_stage2 | update_stage3 | write_pending | reg_ready_q;
+  assign clock_request = engine_request | register_hit | bist_active | clearing | token_read | token_window | update_stage2 | update_stage3 | write_pending | reg_ready_q;
 
 endmodule
