@@ -702,9 +702,10 @@ entries at both dies, because a flush for an entry that is not valid at the far 
      - Fields
    * - 0x0100 + 4k
      - EP_MATCH
-     - [31] valid, [11] direction (1 IN), [10:7] endpoint, [6:0] address. A write also clears halt,
-       toggle and dead and arms polling for a valid IN entry that is not control; the queue is untouched,
-       so reconfigure only idle entries.
+     - [31] valid, [19:12] interface (the bInterfaceNumber of the endpoint's interface, 0 for endpoint
+       0), [11] direction (1 IN), [10:7] endpoint, [6:0] address. A write also clears halt, toggle and dead
+       and arms polling for a valid IN entry that is not control; the queue is untouched, so reconfigure
+       only idle entries. SET_INTERFACE flushes the entries of the interface in wIndex, with the reset bit.
    * - 0x0101 + 4k
      - EP_CONFIG
      - [9:0] max packet, [11:10] kind (0 control, 1 isochronous, 2 bulk, 3 interrupt), [13:12] prefetch

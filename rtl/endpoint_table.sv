@@ -36,6 +36,7 @@ module endpoint_table
   output endpoint_hot_t update_hot,
   output logic [6:0] update_address,
   output logic [3:0] update_endpoint,
+  output logic [7:0] update_interface,
   input  logic update_write,
   input  endpoint_state_t update_write_state,
   input  endpoint_hot_t update_write_hot,
@@ -74,6 +75,7 @@ module endpoint_table
   logic [N-1:0] entry_direction;
   logic [6:0] entry_address [N];
   logic [3:0] entry_endpoint [N];
+  logic [7:0] entry_interface [N];
   logic [1:0] entry_kind [N];
   logic [N-1:0] entry_halt;
   logic [N-1:0] entry_toggle;
@@ -90,6 +92,7 @@ module endpoint_table
   endpoint_hot_t read_hot;
   logic [6:0] read_address;
   logic [3:0] read_endpoint;
+  logic [7:0] read_interface;
 
   // token pipeline
   logic token_read;
@@ -119,6 +122,7 @@ module endpoint_table
   endpoint_hot_t op_hot;
   logic [6:0] op_address;
   logic [3:0] op_endpoint;
+  logic [7:0] op_interface;
 
   // writes of stage 3
   logic engine_write;
@@ -205,6 +209,7 @@ module endpoint_table
     read_hot = '0;
     read_address = '0;
     read_endpoint = '0;
+    read_interface = '0;
     for (int i = 0; i < N; i++) begin
       if (read_select[i]) begin
         read_hot.valid = read_hot.valid | entry_valid[i];
@@ -218,6 +223,7 @@ module endpoint_table
         read_hot.slot = read_hot.slot | entry_slot[i];
         read_address = read_address | entry_address[i];
         read_endpoint = read_endpoint | entry_endpoint[i];
+        read_interface = read_interface | entry_interface[i];
       end
     end
   end
@@ -298,6 +304,7 @@ module endpoint_table
       op_hot <= '0;
       op_address <= '0;
       op_endpoint <= '0;
+      op_interface <= '0;
     end else begin
       update_stage2 <= op_fire | update_stage2 & token_match;
       update_stage3 <= update_stage2 & ~token_match;
@@ -305,6 +312,7 @@ module endpoint_table
         op_hot <= read_hot;
         op_address <= read_address;
         op_endpoint <= read_endpoint;
+        op_interface <= read_interface;
       end
       if (op_fire) begin
         update_from_register <= choose_register;
@@ -364,6 +372,7 @@ module endpoint_table
   assign update_hot = op_hot;
   assign update_address = op_address;
   assign update_endpoint = op_endpoint;
+  assign update_interface = op_interface;
 
   // The register bus holds its access until reg_ready, one cycle after stage 3,
   // so a register operation reads its field and data from the bus itself.
@@ -416,6 +425,7 @@ module endpoint_table
       for (int i = 0; i < N; i++) begin
         entry_address[i] <= '0;
         entry_endpoint[i] <= '0;
+        entry_interface[i] <= '0;
         entry_kind[i] <= '0;
         entry_slot[i] <= '0;
       end
@@ -434,6 +444,7 @@ module endpoint_table
             entry_valid[i] <= op_data[31];
             entry_direction[i] <= op_data[11];
             entry_endpoint[i] <= op_data[10:7];
+            entry_interface[i] <= op_data[19:12];
             entry_address[i] <= op_data[6:0];
           end
           if (config_field_write) begin
@@ -543,7 +554,7 @@ module endpoint_table
         reg_data_q <= '0;
         if (op_in_range & ~op_write) begin
           case (op_field)
-            2'd0: reg_data_q <= {op_hot.valid, 19'd0, op_hot.direction, op_endpoint, op_address};
+            2'd0: reg_data_q <= {op_hot.valid, 11'd0, op_interface, op_hot.direction, op_endpoint, op_address};
             2'd1: reg_data_q <= 32'(op_value[CONFIG_BITS-1:0]);
             2'd2: reg_data_q <= {26'd0, op_value.count, op_hot.dead, op_hot.halt, op_hot.toggle};
             default: reg_data_q <= {24'd0, op_value.stats};

@@ -41,6 +41,7 @@ module host_engine
   input  endpoint_state_t update_state,
   input  endpoint_hot_t update_hot,
   input  logic [6:0] update_address,
+  input  logic [7:0] update_interface,
   output logic update_write,
   output endpoint_state_t update_write_state,
   output endpoint_hot_t update_write_hot,
@@ -455,6 +456,7 @@ module host_engine
   logic clear_halt_request;
   logic set_interface_request;
   logic set_configuration_request;
+  logic reset_skipped;
 
   // messages
   logic message_load;
@@ -1314,7 +1316,9 @@ module host_engine
     restart_free = 1'b0;
     case (op_code)
       OP_POP, OP_RESET, OP_RESTART: begin
-        if (update_hot.ready) begin
+        if (reset_skipped) begin
+          write_back = 1'b0;
+        end else if (update_hot.ready) begin
           write_back = 1'b1;
           release_add = op_code != OP_RESTART;
           restart_free = op_code == OP_RESTART;
@@ -1473,7 +1477,10 @@ module host_engine
   assign set_configuration_request = (mover_word[7:0] == 8'h00) & (mover_word[15:8] == REQUEST_SET_CONFIGURATION);
   assign mover_match = (mover_state == MOVER_SCAN) & ~token_stage0;
   assign mover_scope = clear_halt_request ? MATCH_EXACT : MATCH_DEVICE;
-  assign scan_clear = active & (mover_state == MOVER_RESET_MESSAGE) & message_load;
+  assign scan_clear = active & ((mover_state == MOVER_RESET_MESSAGE) & message_load | (mover_state == MOVER_RESET_KEY) & mover_op_done & reset_skipped);
+
+  // SET_INTERFACE leaves the entries of other interfaces alone
+  assign reset_skipped = (op_code == OP_RESET) & set_interface_request & (update_interface != mover_word[39:32]);
 
   always_comb begin
     mover_op_request = 1'b0;
@@ -1559,7 +1566,7 @@ module host_engine
         end
         MOVER_RESET_KEY: begin
           if (mover_op_done & ~op_again) begin
-            mover_state <= MOVER_RESET_MESSAGE;
+            mover_state <= reset_skipped ? MOVER_SCAN_WAIT : MOVER_RESET_MESSAGE;
           end
         end
         MOVER_RESET_MESSAGE: begin

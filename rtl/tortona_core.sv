@@ -263,6 +263,7 @@ module tortona_core
   endpoint_hot_t update_hot;
   logic [6:0] update_address;
   logic [3:0] update_endpoint;
+  logic [7:0] update_interface;
   logic scan_valid;
   logic [5:0] scan_key;
   logic [ENTRIES-1:0] ready_vector;
@@ -674,6 +675,7 @@ module tortona_core
     .update_state(update_state),
     .update_hot(update_hot),
     .update_address(update_address),
+    .update_interface(update_interface),
     .update_write(host_update_write),
     .update_write_state(host_update_write_state),
     .update_write_hot(host_update_write_hot),
@@ -856,6 +858,7 @@ module tortona_core
     .update_hot(update_hot),
     .update_address(update_address),
     .update_endpoint(update_endpoint),
+    .update_interface(update_interface),
     .update_write(role ? device_update_write : host_update_write),
     .update_write_state(role ? device_update_write_state : host_update_write_state),
     .update_write_hot(role ? device_update_write_hot : host_update_write_hot),
