@@ -130,7 +130,8 @@ module host_engine
     OP_READ,
     OP_FLUSH_COUNT,
     OP_RESET,
-    OP_RESTART
+    OP_RESTART,
+    OP_FORWARD
   } operation_t;
 
   typedef enum logic [1:0] {
@@ -660,7 +661,6 @@ module host_engine
         decide_reserve_credit = 1'b1;
         decide_reserve_count = ~is_control;
         decide_state.count = is_control ? token_state.count : token_state.count + 1'b1;
-        decide_state.stats = token_state.stats + 1'b1;
       end
     end else if (match_hot.dead) begin
       decide_respond = 1'b0;
@@ -687,7 +687,6 @@ module host_engine
       decide_reserve_count = ~is_control;
       decide_write = 1'b1;
       decide_state.count = is_control ? token_state.count : token_state.count + 1'b1;
-      decide_state.stats = token_state.stats + 1'b1;
     end
   end
 
@@ -1024,8 +1023,8 @@ module host_engine
     end else if (link_restart) begin
       finish_op_pending <= 1'b0;
     end else if (finish_step) begin
-      finish_op_pending <= finish_is_out ? ~finish_good & receive_reserved_count : finish_good;
-      finish_op <= finish_is_out ? OP_RELEASE : OP_SETUP_DONE;
+      finish_op_pending <= finish_is_out ? finish_good | receive_reserved_count : finish_good;
+      finish_op <= finish_is_out ? (finish_good ? OP_FORWARD : OP_RELEASE) : OP_SETUP_DONE;
     end else if (grant_finish & op_request) begin
       finish_op_pending <= 1'b0;
     end
@@ -1389,6 +1388,10 @@ module host_engine
       OP_RELEASE: begin
         write_back = update_state.count != '0;
         new_state.count = update_state.count - 1'b1;
+      end
+      OP_FORWARD: begin
+        write_back = 1'b1;
+        new_state.stats = update_state.stats + 1'b1;
       end
       OP_SETUP_DONE: begin
         write_back = 1'b1;
