@@ -715,7 +715,9 @@ entries at both dies, because a flush for an entry that is not valid at the far 
      - [0] toggle, [1] halt, [2] dead (writable); [5:3] queue count, 0 to 4 (read-only)
    * - 0x0103 + 4k
      - EP_STATS
-     - [7:0] packets forwarded, wrapping, read-only
+     - [7:0] packets passed on by this die, wrapping, read-only: at the head, IN data packets sent to
+       the host (a resend counts again) and OUT packets forwarded; at the far end, OUT packets the device
+       took and IN packets taken from it
 
 A control entry matches both directions of its endpoint. Two valid entries that match the same token are
 a configuration error: the key is then the OR of both indexes. A token that matches no entry is not
