@@ -1244,6 +1244,9 @@ module device_engine
               end
             end else if (transaction_in) begin
               if ((utmi_rx_data.data[3:0] == PID_NYET) & transaction_complete) begin
+                step_free <= 1'b1;
+                step_free_slot <= in_slot;
+                in_slot_valid <= 1'b0;
                 step <= STEP_IDLE;
               end else if (utmi_rx_data.data[3:0] == PID_STALL) begin
                 transaction_marker <= 1'b1;
