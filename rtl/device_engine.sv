@@ -849,8 +849,8 @@ module device_engine
   // a failure on the last try ends the entry, and an IN entry then reports ERR to the head
   assign last_try = entry_state.answer[1:0] == 2'(FAR_TRIES - 1);
 
-  // A SETUP queued behind a control entry's flush came after it on the link, so it closes the flush
-  // instead of being discarded with the earlier transfer's data.
+  // A control entry's SETUP came after the flush on the link, so it closes the flush with the marker
+  // before it is sent. The packets queued ahead of it came before the flush and are delivered first.
   assign setup_after_flush = entry_queue & (entry_hot.kind == KIND_CONTROL) & (desc_rd_data.pid == PID_SETUP) & ~entry_hot.halt & ~entry_hot.dead;
   assign desc_rd_slot = (step == STEP_ORPHAN) ? orphan_head : entry_hot.slot;
   assign context_phase = context_word[17:16];
@@ -1059,11 +1059,11 @@ module device_engine
             transaction_in <= split_in;
             transaction_setup <= split_in ? 1'b0 : desc_rd_data.pid == PID_SETUP;
             step <= split_in ? STEP_ALLOCATE : STEP_SEND_SPLIT;
-          end else if ((entry_state.flushes != '0) & (~entry_queue | entry_hot.halt | entry_hot.dead | (entry_hot.kind == KIND_CONTROL))) begin
+          end else if ((entry_state.flushes != '0) & (~entry_queue | entry_hot.halt | entry_hot.dead | setup_after_flush)) begin
             if (entry_queue & ~setup_after_flush) begin
               message_wanted <= 1'b1;
               message_split <= 1'b0;
-              message_pid <= entry_hot.halt ? PID_STALL : (entry_hot.dead ? PID_ERR : PID_NAK);
+              message_pid <= entry_hot.halt ? PID_STALL : PID_ERR;
               finish_plan.pop <= 1'b1;
               step_free <= 1'b1;
               step_free_slot <= entry_hot.slot;
