@@ -452,12 +452,14 @@ module usb_line_monitor
   // count running into the wake state, which does not read it, so that the change stays within metal.
   assign restart_units = next_state != state & ~far_wake | (role & state == BUS_DISCONNECTED & stable_state != LINE_J);
 
-  // hold requests until a state takes them up
+  // Hold requests until a state takes them up. The far die keeps a reset through its connect debounce,
+  // because the head forwards the host's first reset before the device is reported, and drops it only
+  // when it reports a disconnect.
   always_comb begin
     reset_wanted_next = reset_wanted;
     suspend_wanted_next = suspend_wanted;
     resume_wanted_next = resume_wanted;
-    if (start_chirp | next_state == BUS_DISCONNECTED | next_state == BUS_DETACHED) begin
+    if (start_chirp | disconnect_seen | ~role & next_state == BUS_DETACHED) begin
       reset_wanted_next = 1'b0;
     end else if (reset_request) begin
       reset_wanted_next = 1'b1;
