@@ -89,6 +89,7 @@ module utmi_port
   logic [1:0] line_xcvrselect;
   logic line_termselect;
   logic line_pulldowns;
+  logic chirp_mode;
   logic chirp_drive;
   logic [7:0] chirp_data;
   logic detached;
@@ -192,6 +193,10 @@ module utmi_port
     .busy(rx_busy)
   );
 
+  // Cut and drop packets from the first clock of chirp mode, also where the line control drives no chirp
+  // (the SE0 of a far host reset), since opmode 10 would send a packet's words as chirps.
+  assign chirp_mode = line_opmode == 2'b10;
+
   // transmit
   utmi_transmit u_transmit (
     .clk(gated_clk),
@@ -206,6 +211,7 @@ module utmi_port
     .rx_active(rxactive_in),
     .data_good_end(data_good_end),
     .token_seen(token_seen),
+    .chirp_mode(chirp_mode),
     .chirp_drive(chirp_drive),
     .chirp_data(chirp_data),
     .detached(detached),

@@ -21,6 +21,7 @@ module utmi_transmit
   input  logic token_seen,
 
   // line control
+  input  logic chirp_mode,
   input  logic chirp_drive,
   input  logic [7:0] chirp_data,
   input  logic detached,
@@ -171,15 +172,15 @@ module utmi_transmit
   assign second_awaits = second_entry.data[23] & second_entry.kind == UTMI_DATA_END;
 
   // Drop the rest of a packet whose start this side never saw, as after its own
-  // reset, and every packet while the port is detached.
+  // reset, and every packet while the port is detached or in chirp mode.
   assign packet_open = (queue_count != 3'd0) | queue_end | tx_valid & ~word_last & ~chirping;
-  assign stray = detached | ~packet_open & ((entry.kind == UTMI_DATA_WORD) | (entry.kind == UTMI_DATA_END));
+  assign stray = detached | chirp_mode | ~packet_open & ((entry.kind == UTMI_DATA_WORD) | (entry.kind == UTMI_DATA_END));
 
   // accept entries while the packet still has room in the queue
   always_comb begin
     accept_head = 1'b0;
     accept_pair = 1'b0;
-    if (entry_valid & ~head_is_control & ~discarding & ~stray & ~queue_end & ~chirp_drive) begin
+    if (entry_valid & ~head_is_control & ~discarding & ~stray & ~queue_end) begin
       if ({1'b0, queue_count} + {1'b0, head_count} <= 4'd6) begin
         accept_head = 1'b1;
       end
@@ -215,10 +216,10 @@ module utmi_transmit
   assign pop_count = merged_count >= 3'd2 ? 3'd2 : merged_count;
   assign merged_last = merged_end & merged_count <= 3'd2;
 
-  // start a packet only while the bus is quiet
-  assign start_handshake = ~tx_valid & ~chirping & ~rx_active & ~chirp_drive & ~detached & handshake_pending;
-  assign start_packet = ~tx_valid & ~chirping & ~rx_active & ~chirp_drive & ~handshake_pending & word_available;
-  assign advance = tx_valid & tx_ready & ~chirp_drive & ~chirping;
+  // start a packet only while the bus is quiet and out of chirp mode
+  assign start_handshake = ~tx_valid & ~chirping & ~rx_active & ~chirp_mode & ~detached & handshake_pending;
+  assign start_packet = ~tx_valid & ~chirping & ~rx_active & ~chirp_mode & ~handshake_pending & word_available;
+  assign advance = tx_valid & tx_ready & ~chirp_mode & ~chirping;
   assign load_word = start_packet | (advance & ~word_last & word_available);
   assign underrun = advance & ~word_last & ~word_available;
 
@@ -236,7 +237,7 @@ module utmi_transmit
       tx_valid_high <= 1'b1;
       word_last <= 1'b1;
       chirping <= 1'b1;
-    end else if (chirping) begin
+    end else if (chirping | chirp_mode) begin
       tx_valid <= 1'b0;
       word_last <= 1'b0;
       chirping <= 1'b0;
@@ -263,7 +264,7 @@ module utmi_transmit
       queue_count <= 3'd0;
       queue_end <= 1'b0;
       queue_awaits <= 1'b0;
-    end else if (underrun | chirp_drive) begin
+    end else if (underrun | chirp_mode) begin
       queue_bytes <= 48'h000000000000;
       queue_count <= 3'd0;
       queue_end <= 1'b0;
@@ -285,7 +286,7 @@ module utmi_transmit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_awaits <= 1'b0;
-    end else if (chirp_drive) begin
+    end else if (chirp_mode) begin
       word_awaits <= 1'b0;
     end else if (load_word) begin
       word_awaits <= merged_awaits & merged_last;
@@ -347,7 +348,7 @@ module utmi_transmit
         armed <= 1'b1;
         armed_pid <= entry.data[7:4];
       end
-      if (detached) begin
+      if (detached | chirp_mode) begin
         handshake_pending <= 1'b0;
       end
       if (arm_now) begin
@@ -362,10 +363,10 @@ module utmi_transmit
   end
 
   // Time the answer from the edge at which tx_valid falls after the packet's last word. A packet that
-  // a chirp cuts, or whose end entry is dropped, starts the timer too, so that the core never waits for
-  // an answer to a packet that was not sent whole.
+  // chirp mode cuts, or whose end entry is dropped, starts the timer too, so that the core never waits
+  // for an answer to a packet that was not sent whole.
   assign end_dropped = entry_ready & ~accept_head & head_awaits;
-  assign answer_start = advance & word_last & word_awaits | chirp_drive & (queue_awaits | word_awaits) | end_dropped;
+  assign answer_start = advance & word_last & word_awaits | chirp_mode & (queue_awaits | word_awaits) | end_dropped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
