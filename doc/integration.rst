@@ -783,9 +783,6 @@ of the specification is met. These behaviours are worth knowing:
   `PHY`_. An answer that starts in time but that the UTMI port cannot take (a bad PID, say) is given up
   400 core cycles (3.48 us) after the marked packet was queued, later than a host must wait but never
   earlier.
-* A BUS_RESET that reaches the far die while it sends a handshake starts the far bus reset with two UTMI
-  clocks of chirp-mode ``txvalid`` that still carry the handshake's byte (0x00d2) instead of SE0. It was
-  seen in a probe run of the bench and is not part of a committed test.
 * After a remote wake the far die resumes its own bus, and the head does not send BUS_RESUME when the
   host's resume ends. The far die's recovery is timed from the end of its own resume K.
 * CHIRP_TIME has no lower bound in the register map. The bench runs the far die at 16 core cycles, the

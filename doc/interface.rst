@@ -571,8 +571,8 @@ Link messages
      - head to far
      - [5:0] key, [8] reset toggle, [15:9] flush number
      - none
-     - discard the entry's queued IN data and answer with a marker; with the reset bit, deliver earlier
-       OUT packets first and then clear toggle and halt
+     - deliver the entry's earlier OUT packets first (a control entry's too), discard its queued IN data
+       and answer with a marker; with the reset bit, then clear toggle and halt
    * - MSG_BUS_EVENT 0x30
      - both
      - [3:0] event
