@@ -169,7 +169,8 @@ module replay_buffer
   assign message_fits = ({1'b0, used_seen} + {3'd0, message_words}) <= 11'd512;
 
   // Snapshot the descriptor of the slot on offer, valid from the second cycle of the offer,
-  // and hold it while that frame is built. The slot is compared too, because an engine may
+  // and keep it from the start cycle on while that frame is built, because an engine's read
+  // may take the shared port in the start cycle. The slot is compared too, because an engine may
   // put a control frame ahead of the data frame that it offered a cycle before.
   assign descriptor_slot = tx_data_slot;
   assign offer_payload_words = 8'((11'(offer_descriptor.length) + 11'd3) >> 2);
@@ -180,7 +181,7 @@ module replay_buffer
       offer_descriptor <= '0;
       offer_slot <= '0;
       offer_seen <= 1'b0;
-    end else if (intake_state == INTAKE_IDLE) begin
+    end else if (intake_state == INTAKE_IDLE && !start_data) begin
       offer_descriptor <= descriptor;
       offer_slot <= tx_data_slot;
       offer_seen <= tx_data_valid & descriptor_valid;
