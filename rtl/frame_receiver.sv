@@ -73,7 +73,6 @@ module frame_receiver
     RECEIVE_FRAME,
     RECEIVE_DRAIN,
     RECEIVE_DESCRIPTOR,
-    RECEIVE_DELIVER,
     RECEIVE_FREE
   } receive_state_t;
 
@@ -102,6 +101,19 @@ module frame_receiver
   logic pair_written;
   logic flush_written;
   logic deliver;
+  logic hand_over;
+
+  logic delivery_pending;
+  logic delivery_dropped;
+  logic delivery_release;
+  logic delivery_released;
+  logic delivery_data_frame;
+  logic delivery_register_message;
+  logic [11:0] delivery_header;
+  logic [31:0] delivery_argument;
+  logic [31:0] delivery_payload;
+  logic [5:0] delivery_slot;
+  logic delivery_taken;
 
   logic [3:0] frame_type;
   logic [7:0] frame_seq;
@@ -214,7 +226,7 @@ module frame_receiver
   assign crc_match = in_entry.data == ~crc;
   assign frame_good = crc_match & shape_ok;
   assign end_error = (frame_end & ~frame_good) | frame_cut | frame_short;
-  assign accept_frame = frame_end & frame_good & link_up & sequenced & in_order & (slot_valid | (frame_type == FRAME_MESSAGE));
+  assign accept_frame = frame_end & frame_good & link_up & sequenced & in_order & (slot_valid | (frame_type == FRAME_MESSAGE)) & ~delivery_pending;
 
   // follow the frame
   always_ff @(posedge clk or negedge rst_n) begin
@@ -259,9 +271,7 @@ module frame_receiver
           if (drain_done) begin
             if (deliver && frame_type == FRAME_DATA) begin
               state <= RECEIVE_DESCRIPTOR;
-            end else if (deliver) begin
-              state <= RECEIVE_DELIVER;
-            end else if (slot_valid) begin
+            end else if (slot_valid && !deliver) begin
               state <= RECEIVE_FREE;
             end else begin
               state <= RECEIVE_IDLE;
@@ -270,11 +280,6 @@ module frame_receiver
         end
         RECEIVE_DESCRIPTOR: begin
           if (descriptor_write_ready) begin
-            state <= RECEIVE_DELIVER;
-          end
-        end
-        RECEIVE_DELIVER: begin
-          if ((rx_data_valid & rx_data_ready) | (rx_msg_valid & rx_msg_ready) | (reg_rx_valid & reg_rx_ready)) begin
             state <= RECEIVE_IDLE;
           end
         end
@@ -299,7 +304,7 @@ module frame_receiver
     end else if (alloc_request && alloc_ack) begin
       slot_valid <= 1'b1;
       slot <= alloc_slot;
-    end else if ((state == RECEIVE_FREE && free_ready) || (rx_data_valid && rx_data_ready)) begin
+    end else if ((state == RECEIVE_FREE && free_ready) || (state == RECEIVE_DESCRIPTOR && descriptor_write_ready)) begin
       slot_valid <= 1'b0;
     end
   end
@@ -341,7 +346,7 @@ module frame_receiver
     end
   end
 
-  // record the descriptor and hand the frame over
+  // record the descriptor
   assign descriptor_write_valid = state == RECEIVE_DESCRIPTOR;
   assign descriptor_write_slot = slot;
   assign descriptor_write_data.length = data_length;
@@ -349,24 +354,68 @@ module frame_receiver
   assign descriptor_write_data.crc16 = header1[31:16];
   assign descriptor_write_data.key = header1[15:10];
 
-  assign rx_data_valid = (state == RECEIVE_DELIVER) & (frame_type == FRAME_DATA);
-  assign rx_data_slot = slot;
-  assign rx_data_key = header1[15:10];
-  assign rx_data_pid = header0[3:0];
-  assign rx_data_length = data_length;
+  // Hold a taken frame for its engine or the registers and go on reading frames meanwhile.
+  // A delivery can wait for replay space, which only the acknowledgements behind it free, so
+  // a sequenced frame that ends while one waits is dropped without a NAK and comes back in
+  // the peer's replay.
+  assign hand_over = ((state == RECEIVE_DRAIN) & drain_done & deliver & (frame_type != FRAME_DATA)) | ((state == RECEIVE_DESCRIPTOR) & descriptor_write_ready);
+  assign delivery_taken = (rx_data_valid & rx_data_ready) | (rx_msg_valid & rx_msg_ready) | (reg_rx_valid & reg_rx_ready);
 
-  assign rx_msg_valid = (state == RECEIVE_DELIVER) & (frame_type == FRAME_MESSAGE) & ~register_message;
-  assign rx_msg_code = message_code;
-  assign rx_msg_arg = header1;
-  assign rx_msg_payload = pair_low;
+  // Drop a delivery that still waits when the link restarts, because the restart discards the
+  // frames of the earlier round, and give a data frame's slot back.
+  assign delivery_release = delivery_dropped & delivery_data_frame & (state != RECEIVE_FREE);
+  assign delivery_released = delivery_dropped & (~delivery_data_frame | (delivery_release & free_ready));
 
-  assign reg_rx_valid = (state == RECEIVE_DELIVER) & (frame_type == FRAME_MESSAGE) & register_message;
-  assign reg_rx_code = message_code;
-  assign reg_rx_arg = header1;
-  assign reg_rx_payload = pair_low;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delivery_pending <= 1'b0;
+      delivery_dropped <= 1'b0;
+    end else if (hand_over) begin
+      delivery_pending <= 1'b1;
+    end else if (delivery_taken || delivery_released) begin
+      delivery_pending <= 1'b0;
+      delivery_dropped <= 1'b0;
+    end else if (restart && delivery_pending) begin
+      delivery_dropped <= 1'b1;
+    end
+  end
 
-  assign free_valid = state == RECEIVE_FREE;
-  assign free_slot = slot;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delivery_data_frame <= 1'b0;
+      delivery_register_message <= 1'b0;
+      delivery_header <= '0;
+      delivery_argument <= '0;
+      delivery_payload <= '0;
+      delivery_slot <= '0;
+    end else if (hand_over) begin
+      delivery_data_frame <= frame_type == FRAME_DATA;
+      delivery_register_message <= (frame_type == FRAME_MESSAGE) & register_message;
+      delivery_header <= header0[11:0];
+      delivery_argument <= header1;
+      delivery_payload <= pair_low;
+      delivery_slot <= slot;
+    end
+  end
+
+  assign rx_data_valid = delivery_pending & ~delivery_dropped & delivery_data_frame;
+  assign rx_data_slot = delivery_slot;
+  assign rx_data_key = delivery_argument[15:10];
+  assign rx_data_pid = delivery_header[3:0];
+  assign rx_data_length = delivery_argument[9:0];
+
+  assign rx_msg_valid = delivery_pending & ~delivery_dropped & ~delivery_data_frame & ~delivery_register_message;
+  assign rx_msg_code = delivery_header[11:4];
+  assign rx_msg_arg = delivery_argument;
+  assign rx_msg_payload = delivery_payload;
+
+  assign reg_rx_valid = delivery_pending & ~delivery_dropped & delivery_register_message;
+  assign reg_rx_code = delivery_header[11:4];
+  assign reg_rx_arg = delivery_argument;
+  assign reg_rx_payload = delivery_payload;
+
+  assign free_valid = (state == RECEIVE_FREE) | delivery_release;
+  assign free_slot = (state == RECEIVE_FREE) ? slot : delivery_slot;
 
   // pass acknowledgements and initialisation frames on, one cycle after the frame ends
   always_ff @(posedge clk or negedge rst_n) begin
@@ -469,6 +518,6 @@ module frame_receiver
     end
   end
 
-  assign busy = in_valid | (state != RECEIVE_IDLE) | ack_owed | ack_now | nak_due | peer_ack_valid | init_valid;
+  assign busy = in_valid | (state != RECEIVE_IDLE) | delivery_pending | ack_owed | ack_now | nak_due | peer_ack_valid | init_valid;
 
 endmodule
