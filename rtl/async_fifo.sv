@@ -8,8 +8,9 @@ module async_fifo #(
   input  logic test_mode,
   input  logic scan_en,
 
-  // write side
+  // write side; the reset clock is the write domain's ungated clock
   input  logic wr_clk,
+  input  logic wr_reset_clk,
   input  logic wr_rst_n,
   input  logic wr_valid,
   output logic wr_ready,
@@ -30,7 +31,8 @@ module async_fifo #(
 
   localparam int ADDR_BITS = $clog2(DEPTH);
 
-  logic both_rst_n;
+  logic wr_sync_clear_n;
+  logic rd_sync_clear_n;
   logic wr_side_sync_n;
   logic rd_side_sync_n;
   logic wr_side_rst_n;
@@ -61,15 +63,19 @@ module async_fifo #(
   logic empty;
   logic read_accept;
 
-  // reset both sides when either side is in reset
-  assign both_rst_n = wr_rst_n & rd_rst_n;
+  // Reset both sides when either side is in reset. Each side's own reset clears it at once,
+  // and the other side's reset reaches it as data through its synchronizer, so that both the
+  // start and the end of that reset arrive on its own clock. The write side's synchronizer runs
+  // on the ungated clock, so that it sees a reset of the read side while the write gate is shut.
+  assign wr_sync_clear_n = wr_rst_n;
+  assign rd_sync_clear_n = rd_rst_n;
 
   synchronizer #(
     .WIDTH(1)
   ) u_wr_reset_sync (
-    .clk(wr_clk),
-    .rst_n(both_rst_n),
-    .async_in(1'b1),
+    .clk(wr_reset_clk),
+    .rst_n(wr_sync_clear_n),
+    .async_in(rd_rst_n),
     .sync_out(wr_side_sync_n)
   );
 
@@ -77,10 +83,17 @@ module async_fifo #(
     .WIDTH(1)
   ) u_rd_reset_sync (
     .clk(rd_clk),
-    .rst_n(both_rst_n),
-    .async_in(1'b1),
+    .rst_n(rd_sync_clear_n),
+    .async_in(wr_rst_n),
     .sync_out(rd_side_sync_n)
   );
+
+  // Check that the other side's reset alone never clears a side's synchronizers, since its
+  // running flag and pointers would then clear between its clock edges.
+  always_comb begin
+    write_synchronizer_own_clear : assert final ((wr_rst_n !== 1'b1) | (wr_sync_clear_n === 1'b1));
+    read_synchronizer_own_clear : assert final ((rd_rst_n !== 1'b1) | (rd_sync_clear_n === 1'b1));
+  end
 
   // take each side's own reset straight in test mode
   reset_select u_wr_reset_select (

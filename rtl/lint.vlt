@@ -18,8 +18,11 @@ lint_off -rule UNUSEDPARAM -file "*rtl/tortona_pkg.sv"
 // sets from the package constant of the same name.
 lint_off -rule VARHIDDEN -file "*rtl/*.sv" -match "*'ENDPOINT_ENTRIES'*"
 
-// The link reset is also the data of the synchronizer that tells the framer.
+// Each crossing takes the reset of its other side as the data of a synchronizer, and the link
+// reset is also the data of the synchronizer that tells the framer.
 lint_off -rule SYNCASYNCNET -file "*rtl/tortona_core.sv" -match "*'tortona.u_core.link_rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/tortona_core.sv" -match "*'tortona.u_core.core_rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/tortona_core.sv" -match "*'tortona.u_core.utmi_crossing_rst_n'*"
 
 // Shared buses and records of which a unit reads only some fields
 lint_off -rule UNUSEDSIGNAL -file "*rtl/host_engine.sv" -match "*'match_hot'*"

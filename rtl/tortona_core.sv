@@ -501,6 +501,7 @@ module tortona_core
     .test_mode(test_mode),
     .scan_en(scan_en),
     .wr_clk(utmi_clk),
+    .wr_reset_clk(utmi_clk),
     .wr_rst_n(utmi_crossing_rst_n),
     .wr_valid(utmi_rx_wr_valid),
     .wr_ready(utmi_rx_wr_ready),
@@ -516,9 +517,9 @@ module tortona_core
   );
 
   // UTMI transmit crossing, with a falling-edge first stage for the turnaround
-  // The write side runs on the active engine's gated clock, so its reset synchronizer and its copy of
-  // the read pointer advance only while that engine's gate is open. The engine therefore keeps its
-  // clock request high for as long as it holds a word to write.
+  // The write side runs on the active engine's gated clock, so its copy of the read pointer advances
+  // only while that engine's gate is open. The engine therefore keeps its clock request high for as
+  // long as it holds a word to write.
   async_fifo #(
     .WIDTH(UTMI_ENTRY_BITS),
     .DEPTH(UTMI_CROSSING_DEPTH),
@@ -527,6 +528,7 @@ module tortona_core
     .test_mode(test_mode),
     .scan_en(scan_en),
     .wr_clk(utmi_tx_write_clk),
+    .wr_reset_clk(core_clk),
     .wr_rst_n(core_rst_n),
     .wr_valid(utmi_tx_wr_valid),
     .wr_ready(utmi_tx_wr_ready),
@@ -570,6 +572,7 @@ module tortona_core
     .test_mode(test_mode),
     .scan_en(scan_en),
     .wr_clk(link_rx_clk),
+    .wr_reset_clk(link_rx_clk),
     .wr_rst_n(link_rst_n),
     .wr_valid(link_rx_wr_valid),
     .wr_ready(link_rx_wr_ready),
@@ -593,6 +596,7 @@ module tortona_core
     .test_mode(test_mode),
     .scan_en(scan_en),
     .wr_clk(link_framer_clk),
+    .wr_reset_clk(core_clk),
     .wr_rst_n(core_rst_n),
     .wr_valid(link_tx_wr_valid),
     .wr_ready(link_tx_wr_ready),
