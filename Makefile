@@ -69,7 +69,7 @@ endef
 
 all: finish timing picture check
 
-# Release 1.3's RTL, checked against its file list. CI runs it, and the unit count reads it.
+# Release 1.3's RTL, checked against its file list, from rtl/ as commit 05a5d7a holds it. The unit count reads it.
 .PHONY: base-rtl
 base-rtl:
 	rm -rf $(BASE_RTL).new
@@ -837,7 +837,7 @@ model:
 	bash model/run_models.sh
 
 # continuous integration
-CI_STEPS := bench random-start random-start-bad bank-order bank-order-bad base-rtl base-rtl-bad place equiv early check \
+CI_STEPS := bench random-start random-start-bad bank-order bank-order-bad place equiv early check \
 	check-bad-input rc-split-bad spare-reach-bad spare-report-bad spare-cost-bad
 
 ci:

@@ -119,9 +119,10 @@ if {[info exists ::synthesis]} {
     set_false_path -hold -from [get_ports rst_n]
 
     # reset synchronizers, by the clocks that reach them from other domains
+    # A crossing's synchronizers are cleared by their own side's reset alone, so only the register
+    # bits of the core clock reach other domains' synchronizers.
     foreach {sources synchronizers} {
-        {utmi_clk link_rx_clk} {u_utmi_rx_fifo.u_rd_reset_sync u_utmi_tx_fifo.u_wr_reset_sync u_link_rx_fifo.u_rd_reset_sync u_link_tx_fifo.u_wr_reset_sync}
-        core_clk {u_utmi_reset_sync u_utmi_crossing_reset_sync u_utmi_rx_fifo.u_wr_reset_sync u_utmi_tx_fifo.u_rd_reset_sync u_link_reset_sync u_link_rx_fifo.u_wr_reset_sync u_link_tx_fifo.u_rd_reset_sync}
+        core_clk {u_utmi_reset_sync u_utmi_crossing_reset_sync u_link_reset_sync}
     } {
         set reset_releases [get_pins -hierarchical [lmap name $synchronizers {set pattern *$name.*/RESET_B}]]
         # Bound each release from another clock's reset flop or register bit by one core period: the

@@ -104,12 +104,20 @@ reason = "the chip reset is released into each domain through that domain's two-
 [[crossing]]
 scheme = "reset"
 from = ["link_lock"]
-reason = "the link domain stays in reset while the serializer is unlocked, and leaves it through the link reset synchronizer"
+to = ["u_core.u_clock_reset.u_link_reset_sync.*"]
+reason = "the link domain stays in reset while the serializer is unlocked, and leaves it through the link reset synchronizer; link_lock reaches nothing else"
 
 [[crossing]]
 scheme = "reset"
-from = ["*_reset_sync.sync_out", "u_core.u_clock_reset.utmi_hold", "u_core.u_spi_registers.link_reset_request", "u_core.u_spi_registers.utmi_reset_request"]
-reason = "a domain reset or a register bit holds another domain or a crossing in reset, released through that side's reset synchronizer"
+from = ["u_core.u_clock_reset.utmi_hold", "u_core.u_spi_registers.link_reset_request", "u_core.u_spi_registers.utmi_reset_request"]
+to = ["u_core.u_clock_reset.u_utmi_reset_sync.*", "u_core.u_clock_reset.u_utmi_crossing_reset_sync.*", "u_core.u_clock_reset.u_link_reset_sync.*"]
+reason = "a register bit holds the UTMI or link domain or the UTMI crossings in reset, released through that domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*_reset_sync.sync_out"]
+to = ["*_fifo.u_wr_reset_sync.*", "*_fifo.u_rd_reset_sync.*", "u_core.u_clock_reset.u_link_active_sync.*"]
+reason = "a domain's reset reaches another domain only as data into a two-stage synchronizer of that domain, so both its start and its end arrive on that domain's clock"
 
 # asynchronous pins
 [[crossing]]
