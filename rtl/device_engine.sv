@@ -691,7 +691,9 @@ module device_engine
     .count(data_fifo_count)
   );
 
-  assign tx_data_valid = active & ~drain_fifo & ~data_fifo_empty;
+  // Offer no frame in the restart cycle, because the drain that follows would free a slot
+  // that the replay buffer had already taken.
+  assign tx_data_valid = active & ~drain_fifo & ~link_restart & ~data_fifo_empty;
   assign tx_data_slot = data_fifo_head;
   assign tx_data_class = CLASS_DATA;
   assign data_fifo_pop = tx_data_valid & tx_data_ready & clock_on | drain_push;

@@ -357,6 +357,7 @@ module host_engine
   logic control_fifo_full;
   logic [2:0] unused_control_fifo_count;
   logic drain_fifos;
+  logic offer_control;
 
   // slots to free
   logic restart_free;
@@ -1061,11 +1062,24 @@ module host_engine
     .count(unused_control_fifo_count)
   );
 
-  assign tx_data_valid = active & ~drain_fifos & (~control_fifo_empty | ~data_fifo_empty);
+  // Offer no frame in the restart cycle, because the drain that follows would free a slot
+  // that the replay buffer had already taken.
+  assign tx_data_valid = active & ~drain_fifos & ~link_restart & (~control_fifo_empty | ~data_fifo_empty);
   assign tx_data_slot = ~control_fifo_empty ? control_fifo_head : data_fifo_head;
   assign tx_data_class = ~control_fifo_empty ? CLASS_CONTROL : CLASS_DATA;
-  assign control_fifo_pop = (tx_data_valid & tx_data_ready & clock_on | drain_fifos & ~free_full) & ~control_fifo_empty;
-  assign data_fifo_pop = (tx_data_valid & tx_data_ready & clock_on | drain_fifos & ~free_full) & control_fifo_empty & ~data_fifo_empty;
+
+  // Pop the queue that was on offer a cycle before, when the replay buffer took the slot. A
+  // control slot pushed in that cycle heads the offer by the time the buffer answers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_control <= 1'b0;
+    end else begin
+      offer_control <= ~control_fifo_empty;
+    end
+  end
+
+  assign control_fifo_pop = (tx_data_valid & tx_data_ready & clock_on & offer_control | drain_fifos & ~free_full) & ~control_fifo_empty;
+  assign data_fifo_pop = (tx_data_valid & tx_data_ready & clock_on & ~offer_control | drain_fifos & ~free_full & control_fifo_empty) & ~data_fifo_empty;
 
   // empty both queues into the free vector after a link restart
   always_ff @(posedge clk or negedge rst_n) begin
