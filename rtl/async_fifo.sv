@@ -142,8 +142,9 @@ module async_fifo #(
     end
   end
 
-  // The contents need no reset of their own: the pointers decide what is valid.
-  // The write domain's reset keeps them known. Each entry has its own clock gate,
+  // The contents take no reset, because the pointers decide what is valid. A clear from the
+  // write side's reset would change words that the read side still shows as valid, between
+  // its own clock edges, until that reset reaches it. Each entry has its own clock gate,
   // since synthesis gates no register behind the cross-domain reset of the pointers.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_storage
     assign entry_write[entry] = write_accept & (wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(entry));
@@ -155,12 +156,8 @@ module async_fifo #(
       .gated_clk(entry_clk[entry])
     );
 
-    always_ff @(posedge entry_clk[entry] or negedge wr_rst_n) begin
-      if (!wr_rst_n) begin
-        storage[entry] <= '0;
-      end else begin
-        storage[entry] <= wr_data;
-      end
+    always_ff @(posedge entry_clk[entry]) begin
+      storage[entry] <= wr_data;
     end
   end
 
