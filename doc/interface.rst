@@ -494,6 +494,11 @@ Sending and receiving
        resume, and after 2,300 core cycles (20 us) without acknowledgement progress while frames are
        unacknowledged; sending restarts at the oldest unacknowledged frame once the frame on the wire has
        ended; STAT_LINK_REPLAYS counts replays that resend at least one frame
+   * - delivery
+     - a taken frame waits in the receiver's delivery registers until its consumer takes it (a register
+       reply, for instance, waits for replay space); a sequenced frame that ends while a delivery waits is
+       dropped without ACK or NAK and comes again in the peer's replay; ACK, NAK and INIT frames and the
+       acknowledgement of every good frame are always taken
    * - link not up
      - only INIT frames are used; other good frames are dropped without ACK or NAK
 
@@ -864,8 +869,9 @@ Where requests meet
        the pins only as a frame starting one link word later, and no rule of this interface depends on
        it.
    * - a crossing and a reset of either side
-     - The whole crossing resets and its entries are lost. Neither side shows ready or valid while either
-       side is in reset or has not yet run one clock after it. A lost token or packet is retried by USB,
+     - The crossing's entries are lost. A side shows no ready or valid while it is in reset, and stops
+       within three of its own clock edges after the other side enters reset, showing in that time only
+       words written before the reset. A lost token or packet is retried by USB,
        a lost link frame by the replay.
    * - SPI and memory BIST
      - A start is taken only offline: CONTROL written with usb_attach 0, link_reset 1 and bist_start 1

@@ -355,7 +355,10 @@ Sequence numbers are 8 bits, and the number of unacknowledged frames stays below
 NAK and INIT frames carry no sequence number, are never stored and are always allowed, even with a full
 replay SRAM, and each carries the sender's latest expected sequence number. A damaged frame or a sequence
 gap drops the frame and causes one NAK per episode, after which the peer replays from the first missing
-frame. A replay timer covers a lost NAK or a lost acknowledgement.
+frame. A replay timer covers a lost NAK or a lost acknowledgement. The receiver holds a taken frame's
+delivery in registers of its own and goes on reading frames. A sequenced frame that ends while that
+delivery still waits for its consumer is dropped without ACK or NAK and comes again in the peer's replay,
+so a delivery that waits for replay space never keeps the receiver from taking acknowledgements.
 
 Link initialisation
 -------------------
@@ -378,7 +381,8 @@ The die's fresh flag is set by its reset and by memory BIST and cleared when the
 restart flag of an INIT is the sender's fresh flag or any restart flag it took from the peer in this
 round, so if either die is fresh both framers restart at sequence 0, empty their replay SRAMs and raise
 ``link_restart`` for one cycle. The engines then flush and return all credits, and the head detaches from
-the host for a while so that the host enumerates again. Otherwise each framer frees its frames up to the
+the host for a while so that the host enumerates again. A frame still queued for the link when the link
+comes up is freed by that flush and never sent in the new round. Otherwise each framer frees its frames up to the
 peer's acknowledgement and replays the rest, and nothing is lost or duplicated.
 
 The round relies on the die reset lasting longer than a frame's flight and the peer's answer (see the
@@ -389,7 +393,7 @@ Flow control and credits
 ========================
 
 Each die splits its slots into the pools above. A DATA frame is only sent into a slot that the receiving
-die has granted, so no frame is refused for lack of space. When the link comes up or restarts, the head
+die has granted, so no frame is refused for lack of a slot. When the link comes up or restarts, the head
 holds one credit for each slot of the far die's OUT and control pools, and the far end one for each slot
 of the head's IN pool. A credit is used when a DATA frame is queued. MSG_RESULT returns an OUT or control
 credit and MSG_IN_FREE returns an IN credit.
@@ -448,8 +452,10 @@ Resets
 ======
 
 ``rst_n`` resets every domain, asserted asynchronously and released through a two-flop synchronizer in
-each domain. Two domains can also reset alone. Every crossing is reset as a whole when either side is in
-reset, and no port accepts a transfer while the logic behind it is in reset. With ``test_mode`` at 1
+each domain. Two domains can also reset alone. A crossing's pointers reset when either side is in reset,
+each side through its own clock, and its words take no reset. A domain's reset reaches logic of another
+clock only through a synchronizer of that clock, so its start as well as its end falls on that clock's
+edges. No port accepts a transfer while the logic behind it is in reset. With ``test_mode`` at 1
 every asynchronous reset, including the crossings' own, comes straight from ``rst_n`` through a kit
 multiplexer.
 
@@ -550,9 +556,10 @@ domains, retention or isolation. Power is saved by clock gating:
 * each crossing entry has its own gate, and synthesis adds leaf gates to register groups that share an
   enable,
 * the write sides of both transmit crossings run on their writers' gated clocks, so none of their
-  registers or gates takes a clock while the writer is shut. The link transmit crossing takes the
-  framer's clock. The UTMI transmit crossing takes a gate of its own in ``clock_reset`` whose enable is
-  the active engine's root gate enable, so it opens in exactly the cycles of that engine's gate. Such a
+  registers or gates takes a clock while the writer is shut, apart from the two-flop synchronizer that
+  brings the read side's reset in, which runs on the free core clock so that it sees that reset while the
+  writer is shut. The link transmit crossing takes the framer's clock. The UTMI transmit crossing takes a
+  gate of its own in ``clock_reset`` whose enable is the active engine's root gate enable, so it opens in exactly the cycles of that engine's gate. Such a
   write side leaves reset, and its copy of the read pointer catches up, only on its writer's edges, so
   each writer keeps its clock request high while it holds a word to write. The copy of the read pointer
   that was held while the gate was shut can only show the crossing fuller than it is. The receive
@@ -863,6 +870,8 @@ The models are cut down to run within five minutes, and they leave out:
 * two events in one run (a die reset during a link reset, an unplug during a restart),
 * split transactions, STALL, markers, register messages and the per-SETUP flush of IN data, which the
   testbench covers,
+* a frame that the receiver drops because the previous delivery still waits for its consumer (the
+  model's receiver always takes a frame in order), which the testbench covers,
 * timing: a timer fires only when everything on the wires has arrived or been lost, and INITs repeat at
   most one at a time per side, which holds because the INIT interval and the replay timer are far longer
   than a frame's flight,
