@@ -79,11 +79,11 @@ def main():
     if args.patch:
         netlist = patch_netlist(args.netlist, args.patch, work / "patched.v")
 
-    # take the delay out of the delay cells on clock paths
+    # take the delay out of every delay cell but those of the output delay lines
     cells = read_liberty([kit["stdcell"], kit["io"]] + kit["sram"])
-    swapped = without_clock_delays(netlist, cells, work / "netlist.v")
+    swapped = without_clock_delays(netlist, cells, work / "netlist.v", keep_output_only=True)
     netlist = work / "netlist.v"
-    print(f"bist: {swapped} delay cells on clock paths simulated as buffers", flush=True)
+    print(f"bist: {swapped} delay cells on clock paths or into flops simulated as buffers", flush=True)
 
     # list the netlist, the cells from Liberty except those the project models itself, the SRAMs and the bench
     bench_files = [str(Path(path).resolve()) for path in bench["files"]]

@@ -193,14 +193,49 @@ def clock_delay_cells(netlist, cells):
     return found
 
 
-def without_clock_delays(path, cells, out):
+def output_delay_cells(netlist, cells):
+    """Delay cells whose output reaches an output pad through logic alone"""
+    loads = netlist.loads()
+    found = set()
+    for name, (master, pins) in netlist.instances.items():
+        if not master.startswith("sg13g2_dlygate"):
+            continue
+        nets = [pins.get(pin) for pin in cells[master].outputs()]
+        seen = set()
+        while nets and name not in found:
+            net = nets.pop()
+            if not net or net in seen:
+                continue
+            seen.add(net)
+            for load, pin in loads.get(net, []):
+                load_master, load_pins = netlist.instances[load]
+                cell = cells.get(load_master)
+                if not cell or pin in cell.outputs() or cell.clock or cell.clock_gate:
+                    continue
+                if load_master.startswith("sg13g2_IOPad"):
+                    found.add(name)
+                    break
+                nets += [load_pins.get(output) for output in cell.outputs()]
+    return found
+
+
+def without_clock_delays(path, cells, out, keep_output_only=False):
     """Copy a netlist with each delay cell on a clock path swapped for a buffer
 
     The Liberty flop models switch with no delay, and the project's delay cell model delays by 0.3 ns.
     On a clock path that would clock some flops after their neighbours had already changed, a race that
     the layout does not have, since static timing holds those paths with the real delays.
+
+    With keep_output_only, every delay cell that does not lead to an output pad is swapped as well. The
+    layout's hold buffers make up for a clock latency that this simulation does not have, and a chain of
+    them on an input pin can hold a change from the board past the edge that should take it.
     """
-    found = clock_delay_cells(Netlist(path), cells)
+    netlist = Netlist(path)
+    found = clock_delay_cells(netlist, cells)
+    if keep_output_only:
+        kept = output_delay_cells(netlist, cells)
+        found |= {name for name, (master, _) in netlist.instances.items()
+                  if master.startswith("sg13g2_dlygate") and name not in kept}
     text = Path(path).read_text()
 
     def swapped(match):
