@@ -38,7 +38,7 @@ module async_fifo #(
   logic wr_side_rst_n;
   logic rd_side_rst_n;
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   logic [DEPTH-1:0] entry_write;
   logic [DEPTH-1:0] entry_clk;
 
@@ -144,8 +144,10 @@ module async_fifo #(
 
   // The contents take no reset, because the pointers decide what is valid. A clear from the
   // write side's reset would change words that the read side still shows as valid, between
-  // its own clock edges, until that reset reaches it. Each entry has its own clock gate,
-  // since synthesis gates no register behind the cross-domain reset of the pointers.
+  // its own clock edges, until that reset reaches it. The words are a packed array, so that
+  // they stay registers rather than a memory, which the equivalence check against the RTL
+  // cannot read. Each entry has its own clock gate, since synthesis gates no register behind
+  // the cross-domain reset of the pointers.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_storage
     assign entry_write[entry] = write_accept & (wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(entry));
 
