@@ -5,7 +5,7 @@ tortona,bench_bulk_bytes_per_microframe,6656
 tortona,bench_far_answer_fast_phy_bits,808
 tortona,bench_far_answer_slow_phy_bits,744
 tortona,bench_far_bulk_bytes_per_microframe,6656
-tortona,bench_far_disconnect_ns,2210
+tortona,bench_far_disconnect_ns,2220
 tortona,bench_far_reset_recovery_units,201.7
 tortona,bench_far_resume_k_units,402.8
 tortona,bench_far_resume_recovery_units,201.3
@@ -25,16 +25,16 @@ tortona,bench_token_response_cycles,5
 tortona,bench_turnaround_max_utmi_clocks,7
 tortona,bench_workload_end_ns,1.18334e+06
 tortona,bench_workload_start_ns,208866
-tortona,cell_area_um2,926033
+tortona,cell_area_um2,954171
 tortona,core_area_um2,3.84862e+06
 tortona,die_area_um2,7.24686e+06
-tortona,excepted_endpoints,2560
+tortona,excepted_endpoints,2552
 tortona,exceptions,33
-tortona,hold_slack_ns,0.106245
+tortona,hold_slack_ns,0.110809
 tortona,max_delays_ns,8.695
 tortona,period_ns,8.695
-tortona,power_mw,32.687
-tortona,setup_slack_ns,0.366976
-tortona,synth_cells,31667
-tortona,timed_endpoints,47305
-tortona,wire_length_um,3.9332e+06
+tortona,power_mw,32.1956
+tortona,setup_slack_ns,0.413423
+tortona,synth_cells,31979
+tortona,timed_endpoints,48248
+tortona,wire_length_um,3.85514e+06
