@@ -766,9 +766,9 @@ A fix is made on the routed database, never by placing or routing the die again:
    ``outline`` kept, so that any change outside the metal and via layers fails.
 
 Release 1.3.1 was made so on release 1.3's base layers, with 14 spare gates and no spare flop
-(``eco/release_1_3_1.eco``). Its change is in ``rtl/`` now, so release 1.4's base layers carry it in
-their logic and every spare of release 1.4 is free. ``make release-1.3.1`` rebuilds release 1.3.1's
-layout from its own commit.
+(``eco/release_1_3_1.eco``). Its change is in ``rtl/`` now, so the base layers of releases 1.4 and 1.5
+carry it in their logic and every spare is free. ``make release-1.3.1`` rebuilds release 1.3.1's layout
+from its own commit.
 
 Known limits of this release
 ============================
@@ -793,6 +793,19 @@ of the specification is met. These behaviours are worth knowing:
 * The Liberty timing model of the hand-off views holds the clock reconvergence credit of the die's 5%
   derate in its register arcs at the link outputs, and its arcs are bounded by the flat netlist at the
   board edges of the constraints, so time it under the die's own constraints (`Hand-off views`_).
+
+The following were found by reading the RTL and have not been shown in a run:
+
+* Both engines empty their event queues on a link restart. A received DATA frame whose event still
+  waits there keeps its pool slot until the next rst_n. Events wait only while the engine is held by
+  messages that need the link.
+* A far control entry that the device halts with STALL stays halted, since a control entry's flush
+  carries no reset bit, so the far die answers its next SETUP with STALL.
+* A forwarded bus reset that is still in the link when the far die reports a disconnect resets the next
+  device that attaches, once, before the host's own reset. BUS_SUSPEND and BUS_RESUME that reach the far
+  die while it debounces a connect are dropped.
+* The far die sends MSG_SPLIT_RESULT only with ERR, and a halted control entry's SETUP start-split at the
+  head is stored and forwarded.
 
 The kit's extra DRC rules, which a release of over 10,000 cells leaves out, found 0 violations of 863
 rules and density on release 1.1's GDS (run 48), on release 1.2's (run 67), on release 1.3's (run 68)

@@ -97,3 +97,8 @@ run,change,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 95,release 1.4: make signoff RELEASE=1 in a clean checkout of 05a5d7a (build/ empty; 58 min): SIGNOFF PASS with the release bars (32 checks; frozen 4 of 4 against release 1.3.1 rebuilt; goals 18 of 18; record); own checks 6 of 7: check-bist FAIL (malformed answers after the memory test); idle 12.0% and partial 35.3%; gating 98.4%; IR 0.214%; coverage 95.98% and 94.39%; mutants 90.0% and 95.0%; clock_skew_ns 0.773,signoff,0.367,0.000,0.106,,0,
 96,.ci/run on a clean clone of 05a5d7a with an empty HOME (8:43): 16 passed; 0 failed,ci,,,,,,
 97,on run 95's checkout: make handoff; handoff-check PASS 95 items; pinout-check PASS; power-workloads-slow started and not finished before the documents were committed,handoff,,,,,,
+98,new bench checks on release 1.4's RTL (51eccc0; Verilator seed 1): every check of the ten faults fails with its first line as runs/27 gives it (farreset: NYETs and debounce reset; far: control reads given up, register reads under frame loss, IN frame headers, status before flush, resets into packets; control: OUT frame headers, SET_INTERFACE; resets: registers after rst_n; eco: EP_STATS over bad CRC16; linkerr: async_fifo assertion),bench,,,,,,
+99,crossings with the narrowed waivers on release 1.4's final netlist (build of 51eccc0; --only crossings): FAIL 9 of 11 (16 unlisted crossings: reset synchronizer outputs into the crossings' synchronizer clears); make check-bist with every delay cell but the link's output delay lines as a buffer on the same netlist: PASS at seeds 1 and 2 (bad case fails on memory 5),signoff,,,,,,
+100,first layout of the repaired RTL (make finish BUILD=build/t15; 7 min; before the engines' offer hold and the crossing words): crossings 11 of 11; slack PASS setup +0.309 hold +0.106; clocks; electrical; constrained; sdc; exceptions PASS,route,0.309,0.000,0.106,,0,
+101,mutants on the repaired RTL (--only lock,design,coverage,mutants): coverage PASS; mutants FAIL 25 of 30 (83.3%) with survivors 5 6 19 new; the prover stopped on a $mem_v2 (the unreset crossing words read as a memory),mutants,,,,,,
+102,mutants after the crossing words became a packed array: PASS 27 of 30 and 19 of 20 (6 19 20 proved equivalent by the command; survivors 1 5 30 108 with pending rows; make mutant-proofs: 5 6 19 rxerror and request timer exit 0; take_word exit 2 as before),mutants,,,,,,
