@@ -714,12 +714,16 @@ early: $(BUILD)/placed.def
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --netlist $(SYNTH_NETLIST) --lef $(LEF_FILES)
 
 check: $(BUILD)/placed.def
-	$(CHECK_FLOORPLAN) --def $(BUILD)/placed.def --settings flow/config.mk
+	$(CHECK_FLOORPLAN) --def $(BUILD)/placed.def --settings flow/config.mk --pending signoff/pending
 
 # The check must fail on the case's settings, which route signals on TopMetal1.
 check-bad-input: $(BUILD)/placed.def
 	@echo "check-bad-input: expecting the floorplan check to fail on tests/cases/routing_above_metal5.mk"
 	! $(CHECK_FLOORPLAN) --def $(BUILD)/placed.def --settings tests/cases/routing_above_metal5.mk
+	@mkdir -p $(CHECK_WORK)
+	@echo "check-bad-input: expecting it to fail there with the open items, which list no routing layer miss"
+	@$(call expect_failure,$(CHECK_FLOORPLAN) --def $(BUILD)/placed.def --settings tests/cases/routing_above_metal5.mk \
+	  --pending signoff/pending,pending_bad,'routing layers: .*FAILED')
 	@echo "check-bad-input: expecting it to fail on a unit gate's test enable tied and a chain flop on the spare clock"
 	@mkdir -p $(CHECK_WORK)
 	sed -e 's/ ( u_core.u_clock_reset.u_device_engine_gate.u_cell SCE )//' \

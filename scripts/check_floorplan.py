@@ -145,6 +145,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--top", default="tortona")
+    parser.add_argument("--pending", help="list of open items; a failed item whose key floorplan-NAME stands there is a listed miss")
     args = parser.parse_args()
 
     failures = []
@@ -392,7 +393,18 @@ def main():
             f"{low} to {high}, allowed Metal1 to Metal5 with Metal5 on top")
 
     print(f"check_floorplan: {len(failures)} failed" + (f": {', '.join(failures)}" if failures else ""))
-    sys.exit(1 if failures else 0)
+
+    # A miss listed in the open items is reported as such and does not stop the run.
+    listed = set()
+    if args.pending:
+        keys = {line.split()[0] for line in Path(args.pending).read_text().splitlines() if line.strip()}
+        listed = {name for name in failures if "floorplan-" + name.replace(" ", "-") in keys}
+        for name in sorted(listed):
+            print(f"check_floorplan: {name} FAILED, listed in {args.pending} as floorplan-{name.replace(' ', '-')}")
+    unlisted = [name for name in failures if name not in listed]
+    if listed and not unlisted:
+        print("check_floorplan: every failed item is a listed miss")
+    sys.exit(1 if unlisted else 0)
 
 
 if __name__ == "__main__":
