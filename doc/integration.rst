@@ -773,8 +773,10 @@ from its own commit.
 Known limits of this release
 ============================
 
-Release 1.3.1 is signed off by the sign-off command with the release bars (run 77), and every target
-of the specification is met. These behaviours are worth knowing:
+Release 1.5 passes the sign-off command with the release bars (run 105). Its core utilization before
+scan is 52.51% against the specification's 52%, because the repairs of this release added logic to a core
+that is frozen with the die and package, so the release is not signed off. These behaviours are worth
+knowing:
 
 * A device that sends more than its endpoint's maximum packet across the end of a microframe delays the
   far die's next SOF by the rest of that packet (0.8 us was seen). The die does not disable the port on
@@ -789,18 +791,19 @@ of the specification is met. These behaviours are worth knowing:
   shortest value that it tests.
 * Hold paths into the SRAMs are timed at the fast corner with the SRAMs' fast Liberty, which is
   characterized at -55 C, against -40 C for the cells. The kit has no SRAM view at -40 C. In this
-  release the worst fast hold path is +0.103 ns.
+  release the worst fast hold path is @HOLD@ ns.
 * The Liberty timing model of the hand-off views holds the clock reconvergence credit of the die's 5%
   derate in its register arcs at the link outputs, and its arcs are bounded by the flat netlist at the
   board edges of the constraints, so time it under the die's own constraints (`Hand-off views`_).
 
-The following were found by reading the RTL and have not been shown in a run:
+The following were found by reading the RTL. Only the first was then shown in a run:
 
+* A far control entry that the device halts with STALL stays halted, since a control entry's flush
+  carries no reset bit, so the far die answers every later SETUP of that entry with STALL and delivers
+  none of them. Enumeration therefore fails after the device's first protocol stall.
 * Both engines empty their event queues on a link restart. A received DATA frame whose event still
   waits there keeps its pool slot until the next rst_n. Events wait only while the engine is held by
   messages that need the link.
-* A far control entry that the device halts with STALL stays halted, since a control entry's flush
-  carries no reset bit, so the far die answers its next SETUP with STALL.
 * A forwarded bus reset that is still in the link when the far die reports a disconnect resets the next
   device that attaches, once, before the host's own reset. BUS_SUSPEND and BUS_RESUME that reach the far
   die while it debounces a connect are dropped.

@@ -99,6 +99,50 @@ passed on release 1.4's final netlist at seeds 1 and 2, and its bad case still f
 hold buffers are timed by the sign-off command at every corner. The check is a functional check, and it
 does not judge the buffers' delay.
 
+The layout
+----------
+
+``make finish`` lays the repaired RTL out with the flow, settings and recipe of release 1.4, unchanged:
+31,979 cells before scan (9,078 registers), 28 islands of 24 spare cells, the spare clock stopped. The
+first layout (run 100, before the engines' offer hold and the crossing words without reset) met setup by
+0.309 ns and hold by 0.106 ns and passed the narrowed crossings. The mutant check then failed (run 101):
+the crossing words without reset read as a memory (``$mem_v2``) in the RTL that the command's prover and
+its equivalence check take in, so neither could run. As a packed array the words stay registers, the
+prover replaced three survivors as equivalent, and 27 of 30 were caught (run 102). The final layout's
+DEF (sha256 a36246947b88fb67) came out the same in the working build and in the release run's clean
+checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run 95)
+     - Release 1.5 (runs 103 and 105)
+   * - cells before scan, registers
+     - 31,667, 8,737
+     - 31,979, 9,078
+   * - setup (func, slow), hold (fast)
+     - +0.367, +0.106 ns
+     - +0.413, +0.111 ns
+   * - full-load power, typical
+     - 32.687 mW
+     - 32.196 mW
+   * - hold buffers in the final DEF
+     - 1,414
+     - 1,609
+   * - wire length
+     - 3.933 m
+     - 3.855 m
+   * - core utilization before scan
+     - 51.99%
+     - 52.51%
+
+The floorplan check's utilization window is 51.5 to 52.5%. The repairs add 19,957 um2 of cells, and
+the core is release 1.3.1's, frozen with the die and package, so the check now fails by 363 um2. The
+check reports a failed item that ``signoff/pending`` lists as a listed miss, and the utilization stands
+there with its figure. The command's ``rtl`` check took 59 minutes on this layout (run 103), with one
+compare point, a bit of the link transmitter's CRC, resting on random cycles.
+
 Testbench changes beside the checks
 -----------------------------------
 
