@@ -724,12 +724,12 @@ Scan chains
 =====  ===============  ===================  ===================  =====  ==================
 Chain  Clock            Scan in              Scan out             Flops  Falling-edge flops
 =====  ===============  ===================  ===================  =====  ==================
-0      ``core_clk``     ``link_rx_data[0]``  ``link_tx_data[0]``  1299   0
-1      ``core_clk``     ``link_rx_data[1]``  ``link_tx_data[1]``  1299   0
-2      ``core_clk``     ``link_rx_data[2]``  ``link_tx_data[2]``  1299   0
-3      ``core_clk``     ``link_rx_data[3]``  ``link_tx_data[3]``  1295   0
-4      ``core_clk``     ``link_rx_data[4]``  ``link_tx_data[4]``  1299   0
-5      ``core_clk``     ``link_rx_data[5]``  ``link_tx_data[5]``  1297   0
+0      ``core_clk``     ``link_rx_data[0]``  ``link_tx_data[0]``  1355   0
+1      ``core_clk``     ``link_rx_data[1]``  ``link_tx_data[1]``  1356   0
+2      ``core_clk``     ``link_rx_data[2]``  ``link_tx_data[2]``  1356   0
+3      ``core_clk``     ``link_rx_data[3]``  ``link_tx_data[3]``  1352   0
+4      ``core_clk``     ``link_rx_data[4]``  ``link_tx_data[4]``  1356   0
+5      ``core_clk``     ``link_rx_data[5]``  ``link_tx_data[5]``  1354   0
 6      ``utmi_clk``     ``link_rx_data[6]``  ``link_tx_data[6]``  498    4
 7      ``link_rx_clk``  ``link_rx_data[7]``  ``link_tx_data[7]``  451    18
 =====  ===============  ===================  ===================  =====  ==================
@@ -791,7 +791,7 @@ knowing:
   shortest value that it tests.
 * Hold paths into the SRAMs are timed at the fast corner with the SRAMs' fast Liberty, which is
   characterized at -55 C, against -40 C for the cells. The kit has no SRAM view at -40 C. In this
-  release the worst fast hold path is @HOLD@ ns.
+  release the worst fast hold path is +0.111 ns.
 * The Liberty timing model of the hand-off views holds the clock reconvergence credit of the die's 5%
   derate in its register arcs at the link outputs, and its arcs are bounded by the flat netlist at the
   board edges of the constraints, so time it under the die's own constraints (`Hand-off views`_).
@@ -811,8 +811,9 @@ The following were found by reading the RTL. Only the first was then shown in a 
   head is stored and forwarded.
 
 The kit's extra DRC rules, which a release of over 10,000 cells leaves out, found 0 violations of 863
-rules and density on release 1.1's GDS (run 48), on release 1.2's (run 67), on release 1.3's (run 68)
-and on release 1.3.1's (run 78), with the 1,008 markers where a bond pad meets its I/O cell inside the kit's black boxes not
-counted, as in the main deck.
+rules and density on release 1.1's GDS (run 48), on release 1.2's (run 67), on release 1.3's (run 68),
+on release 1.3.1's (run 78) and on release 1.4's (run 94), with the 1,008 markers where a bond pad
+meets its I/O cell inside the kit's black boxes not counted, as in the main deck. On release 1.5's GDS
+they had not finished when these notes were written (run 109).
 
 What was not run: scan capture (only shift is specified and timed).
