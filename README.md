@@ -25,7 +25,7 @@ a 512x32 replay SRAM and a 64x64 endpoint state SRAM), 28 islands of spare cells
 | 1.4 | 05a5d7a | 95 | SIGNOFF PASS, release bars; own BIST check failed | new base layers: spare flops on a stopped clock of their own, 28 islands, one latency for every unit |
 | 1.5 | 18f5262 | 105 | SIGNOFF PASS, release bars; not signed off (core utilization 52.51%) | ten RTL repairs, new base layers on release 1.4's recipe, the BIST check's delay model |
 
-`make release-1.3.1`, `make release-1.3` and `make release-1.2` rebuild those layouts from commit 4f6ef7e's own tree (release 1.3.1's final DEF sha256 3eddf50b1da36fa6, equal to run 77's, runs 80 and 103). Earlier releases build from their commits (`git checkout d8fde52 && make signoff` and so on). Release 1.4's layout, its metal-only trial (`make trial`, `eco/trial_1_4.eco`, `signoff/trial.toml`), release 1.3's RTL from its patch (`make base-rtl`, `eco/release_1_3_1.patch` reversed) and the unit count (`make unit-count`) run at commit 05a5d7a, whose `rtl/` they were written for. They stay in the tree and are left out of CI and `make signoff`.
+`make release-1.3.1`, `make release-1.3` and `make release-1.2` rebuild those layouts from commit 4f6ef7e's own tree (release 1.3.1's final DEF sha256 3eddf50b1da36fa6, equal to run 77's, runs 80 and 105). Earlier releases build from their commits (`git checkout d8fde52 && make signoff` and so on). Release 1.4's layout, its metal-only trial (`make trial`, `eco/trial_1_4.eco`, `signoff/trial.toml`), release 1.3's RTL from its patch (`make base-rtl`, `eco/release_1_3_1.patch` reversed) and the unit count (`make unit-count`) run at commit 05a5d7a, whose `rtl/` they were written for. They stay in the tree and are left out of CI and `make signoff`.
 
 ## What release 1.5 repairs
 
