@@ -308,6 +308,7 @@ module device_engine
   logic [3:0] store_pid;
   logic store_marker;
   logic last_try;
+  logic control_setup;
   logic setup_after_flush;
   finish_t finish_plan;
   logic [1:0] split_et;
@@ -511,8 +512,10 @@ module device_engine
         if (op_finish.toggle_flip) begin
           new_hot.toggle = ~update_hot.toggle;
         end
+        // the device's ACK of a SETUP ends the entry's stall
         if (op_finish.toggle_one) begin
           new_hot.toggle = 1'b1;
+          new_hot.halt = 1'b0;
         end
         if (op_finish.tries_reset) begin
           new_state.answer[1:0] = 2'd0;
@@ -853,7 +856,9 @@ module device_engine
 
   // A control entry's SETUP came after the flush on the link, so it closes the flush with the marker
   // before it is sent. The packets queued ahead of it came before the flush and are delivered first.
-  assign setup_after_flush = entry_queue & (entry_hot.kind == KIND_CONTROL) & (desc_rd_data.pid == PID_SETUP) & ~entry_hot.halt & ~entry_hot.dead;
+  // A SETUP goes to the device whatever the halt, since a control pipe's stall ends at the next SETUP.
+  assign control_setup = (entry_hot.kind == KIND_CONTROL) & (desc_rd_data.pid == PID_SETUP);
+  assign setup_after_flush = entry_queue & control_setup & ~entry_hot.dead;
   assign desc_rd_slot = (step == STEP_ORPHAN) ? orphan_head : entry_hot.slot;
   assign context_phase = context_word[17:16];
   assign context_remaining = context_word[15:0];
@@ -1083,7 +1088,7 @@ module device_engine
             end
           end else if (entry_queue) begin
             transaction_in <= 1'b0;
-            if (entry_hot.halt | entry_hot.dead) begin
+            if (entry_hot.halt & ~control_setup | entry_hot.dead) begin
               message_wanted <= 1'b1;
               message_split <= 1'b0;
               message_pid <= entry_hot.halt ? PID_STALL : PID_ERR;
