@@ -454,7 +454,8 @@ module usb_line_monitor
 
   // Hold requests until a state takes them up. The far die keeps a reset through its connect debounce,
   // because the head forwards the host's first reset before the device is reported, and drops it only
-  // when it reports a disconnect.
+  // when it reports a disconnect. A suspend is kept through the debounce and a disconnect as the device
+  // engine keeps it, and survives the chirp of an earlier reset. Only a later reset or resume cancels it.
   always_comb begin
     reset_wanted_next = reset_wanted;
     suspend_wanted_next = suspend_wanted;
@@ -464,12 +465,12 @@ module usb_line_monitor
     end else if (reset_request) begin
       reset_wanted_next = 1'b1;
     end
-    if (start_chirp | next_state == BUS_SUSPEND_WAIT | next_state == BUS_DISCONNECTED | next_state == BUS_DETACHED) begin
+    if (reset_request | resume_request | next_state == BUS_SUSPEND_WAIT) begin
       suspend_wanted_next = 1'b0;
     end else if (suspend_request) begin
       suspend_wanted_next = 1'b1;
     end
-    if (start_chirp | start_resume | next_state == BUS_DISCONNECTED | next_state == BUS_DETACHED | state == BUS_HIGH_SPEED | state == BUS_FULL_SPEED) begin
+    if (start_chirp | start_resume | state == BUS_HIGH_SPEED | state == BUS_FULL_SPEED) begin
       resume_wanted_next = 1'b0;
     end else if (resume_request) begin
       resume_wanted_next = 1'b1;
