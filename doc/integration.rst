@@ -796,19 +796,14 @@ knowing:
   derate in its register arcs at the link outputs, and its arcs are bounded by the flat netlist at the
   board edges of the constraints, so time it under the die's own constraints (`Hand-off views`_).
 
-The following were found by reading the RTL. Only the first was then shown in a run:
+The following were found by reading the RTL and not shown in a run:
 
-* A far control entry that the device halts with STALL stays halted, since a control entry's flush
-  carries no reset bit, so the far die answers every later SETUP of that entry with STALL and delivers
-  none of them. Enumeration therefore fails after the device's first protocol stall.
 * Both engines empty their event queues on a link restart. A received DATA frame whose event still
   waits there keeps its pool slot until the next rst_n. Events wait only while the engine is held by
   messages that need the link.
 * A forwarded bus reset that is still in the link when the far die reports a disconnect resets the next
-  device that attaches, once, before the host's own reset. BUS_SUSPEND and BUS_RESUME that reach the far
-  die while it debounces a connect are dropped.
-* The far die sends MSG_SPLIT_RESULT only with ERR, and a halted control entry's SETUP start-split at the
-  head is stored and forwarded.
+  device that attaches, once, before the host's own reset.
+* The far die sends MSG_SPLIT_RESULT only with ERR.
 
 The kit's extra DRC rules, which a release of over 10,000 cells leaves out, found 0 violations of 863
 rules and density on release 1.1's GDS (run 48), on release 1.2's (run 67), on release 1.3's (run 68),

@@ -775,7 +775,8 @@ Head answers
      - armed ACK unless no entry matches or the entry is dead
    * - start-split, bulk or control
      - armed ACK (data stored and forwarded); NAK without room; ACK with the data dropped when halted or
-       dead; when halted the kept answer becomes STALL
+       dead, and when halted the kept answer becomes STALL. A SETUP is stored and forwarded whatever the
+       room or halt, and dropped only when the entry is dead.
    * - start-split, periodic
      - no handshake; without room the data is dropped and the kept answer becomes NAK
    * - complete-split, OUT or SETUP
@@ -790,7 +791,8 @@ token and each OUT or SETUP data packet as awaiting an answer, except a periodic
 NO_ANSWER as a failed try. An answer that the UTMI port takes but passes nothing of (a bad PID, a
 handshake of another length) gets no NO_ANSWER, so 400 core cycles (3.48 us) after the marked packet was
 queued with neither an answer nor NO_ANSWER also count as a failed try. The third failed try in a row
-makes the entry dead. A DATA frame for an entry that is not valid or whose queue is
+makes the entry dead. A halted entry's queued packets are answered with MSG_RESULT STALL, except a
+control entry's SETUP, which is sent to the device and ends the halt when the device acknowledges it. A DATA frame for an entry that is not valid or whose queue is
 full is returned at once with MSG_RESULT NAK. A device packet over 512 bytes is disarmed and counts as a
 failed try.
 

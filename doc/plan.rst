@@ -414,6 +414,8 @@ The head ACKs or NYETs an OUT once the data is stored. It sends prefetched IN da
 the host expects and keeps the slot until the host's ACK, so a lost ACK leads to a resend with the same
 toggle. The head passes OUT and SETUP data PIDs through unchanged, and the device itself drops a
 duplicate after a lost ACK. A device's STALL reaches the host at the next transaction on that endpoint.
+A control entry's stall lasts until its next SETUP, which the far end delivers to the device even while
+the entry is halted (USB 2.0, section 8.5.3.4).
 For IN endpoints the far end sends STALL and ERR as zero-length marker frames in order with the IN data.
 
 Every SETUP is answered with an armed ACK and stored in the entry's word of slot 63, where a newer SETUP
@@ -502,7 +504,10 @@ The UTMI port keeps its own state through suspend.
 At the head, SUSPEND_TIME without receive activity at high speed reverts the port to full speed, and a
 little later a J line means suspend and an SE0 means reset. In suspend a K from the host resumes, and a
 remote wake from the far die is sent as K toward the host. At the far end BUS_SUSPEND stops the SOF timer
-and suspends the device's bus, and BUS_RESUME drives the resume K.
+and suspends the device's bus, and BUS_RESUME drives the resume K. A bus event that reaches the far die
+before its bus can take it, as during the connect debounce or a chirp, waits there, and the latest one
+counts: a bus reset or resume cancels a waiting suspend, and a suspend that follows a reset is carried out
+once that reset's chirp is done.
 
 A K from the device in suspend is a remote wake. The far die is the controlling port of its device's bus,
 so it answers the wake itself and does not wait for the host (USB 2.0, sections 7.1.7.7 and 11.9). Once
