@@ -421,22 +421,20 @@ module frame_receiver
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peer_ack_valid <= 1'b0;
-      peer_ack <= '0;
       peer_nak <= 1'b0;
       init_valid <= 1'b0;
-      init_flags <= '0;
-      init_ack <= '0;
     end else begin
       peer_ack_valid <= frame_end & frame_good & link_up & (frame_type != FRAME_INIT);
       peer_nak <= frame_end & frame_good & link_up & (frame_type == FRAME_NAK);
       init_valid <= frame_end & frame_good & link_active & (frame_type == FRAME_INIT);
-      if (frame_end) begin
-        peer_ack <= header0[19:12];
-        init_ack <= header0[19:12];
-        init_flags <= header0[7:0];
-      end
     end
   end
+
+  // The fields come straight from the first header word. It holds the ended frame's word
+  // while the valids pulse, since a frame is drained for a cycle before the next one begins.
+  assign peer_ack = header0[19:12];
+  assign init_ack = header0[19:12];
+  assign init_flags = header0[7:0];
 
   // advance the expected sequence number on every accepted frame
   always_ff @(posedge clk or negedge rst_n) begin
