@@ -133,6 +133,8 @@ module spi_registers
   logic link_access;
   logic link_read_data;
   logic message_valid;
+  logic [1:0] message_kind;
+  logic [15:0] message_address;
 
   // register file
   logic [6:0] link_reset_count;
@@ -341,8 +343,8 @@ module spi_registers
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       message_valid <= 1'b0;
-      reg_tx_code <= 8'h00;
-      reg_tx_arg <= 32'h00000000;
+      message_kind <= 2'd0;
+      message_address <= 16'h0000;
       reg_tx_has_payload <= 1'b0;
       reg_tx_payload <= 32'h00000000;
     end else if (message_valid) begin
@@ -351,17 +353,26 @@ module spi_registers
       end
     end else if (spi_far_access) begin
       message_valid <= 1'b1;
-      reg_tx_code <= command_write ? MSG_REG_WRITE : MSG_REG_READ;
-      reg_tx_arg <= {16'h0000, command_write ? command_address : shift_in_next[15:0]};
+      message_kind <= command_write ? MSG_REG_WRITE[1:0] : MSG_REG_READ[1:0];
+      message_address <= command_write ? command_address : shift_in_next[15:0];
       reg_tx_has_payload <= command_write;
       reg_tx_payload <= shift_in_next;
     end else if (access_complete & ~access_write & access_from_link) begin
       message_valid <= 1'b1;
-      reg_tx_code <= MSG_REG_DATA;
-      reg_tx_arg <= {16'h0000, access_address};
+      message_kind <= MSG_REG_DATA[1:0];
+      message_address <= access_address;
       reg_tx_has_payload <= 1'b1;
       reg_tx_payload <= access_read_data;
     end
+  end
+
+  // Store only what differs between register messages: the low two bits of the code and
+  // the 16-bit address that forms the argument.
+  assign reg_tx_code = {MSG_REG_WRITE[7:2], message_kind};
+  assign reg_tx_arg = {16'h0000, message_address};
+
+  if (MSG_REG_READ[7:2] != MSG_REG_WRITE[7:2] || MSG_REG_DATA[7:2] != MSG_REG_WRITE[7:2]) begin : gen_code_check
+    $error("register message codes must differ only in their low two bits");
   end
 
   // offer requests to other units only in cycles this unit sees
