@@ -105,7 +105,6 @@ module replay_buffer
   logic data_fits;
   logic start_data;
 
-  logic [5:0] data_slot;
   logic [1:0] data_class;
   logic [7:0] frame_words;
   logic [6:0] read_total;
@@ -168,8 +167,8 @@ module replay_buffer
   assign message_words = message_has_payload[message_pick] ? 8'd3 : 8'd2;
   assign message_fits = ({1'b0, used_seen} + {3'd0, message_words}) <= 11'd512;
 
-  // Snapshot the descriptor of the slot on offer, valid from the second cycle of the offer,
-  // and keep it from the start cycle on while that frame is built, because an engine's read
+  // Snapshot the slot on offer and its descriptor, valid from the second cycle of the offer,
+  // and keep both from the start cycle on while that frame is built, because an engine's read
   // may take the shared port in the start cycle. The slot is compared too, because an engine may
   // put a control frame ahead of the data frame that it offered a cycle before.
   assign descriptor_slot = tx_data_slot;
@@ -200,10 +199,8 @@ module replay_buffer
       intake_state <= INTAKE_IDLE;
       message_turn <= 1'b0;
       message_source <= 1'b0;
-      data_slot <= '0;
       data_class <= '0;
       frame_words <= '0;
-      read_total <= '0;
       offset <= '0;
     end else begin
       case (intake_state)
@@ -215,10 +212,8 @@ module replay_buffer
             frame_words <= message_words;
           end else if (start_data) begin
             intake_state <= INTAKE_ACCEPT;
-            data_slot <= tx_data_slot;
             data_class <= tx_data_class;
             frame_words <= offer_payload_words + 8'd2;
-            read_total <= 7'((11'(offer_descriptor.length) + 11'd7) >> 3);
           end
         end
         INTAKE_ACCEPT: begin
@@ -262,7 +257,7 @@ module replay_buffer
   assign last_intake_word = offset == (frame_words - 8'd1);
   assign message_ready = {2{(intake_state == INTAKE_MESSAGE) & intake_grant & last_intake_word}} & {message_source, ~message_source};
   assign tx_data_done_valid = intake_state == INTAKE_DONE;
-  assign tx_data_done_slot = data_slot;
+  assign tx_data_done_slot = offer_slot;
   assign intake_idle = (intake_state == INTAKE_IDLE) | (intake_state == INTAKE_DONE);
 
   // compose the word to store; the length field holds the frame's size until it is sent
@@ -290,9 +285,10 @@ module replay_buffer
   assign intake_write_wanted = (intake_state == INTAKE_MESSAGE) | (intake_state == INTAKE_HEADER) | ((intake_state == INTAKE_PAYLOAD) & copy_full);
 
   // copy the payload from the packet buffer, one buffer word in hand at a time
+  assign read_total = 7'((11'(offer_descriptor.length) + 11'd7) >> 3);
   assign copy_emptying = copy_full & intake_grant & (copy_high | last_intake_word);
   assign read_request = (intake_state == INTAKE_PAYLOAD) & (read_count != read_total) & ~copy_reading & (~copy_full | copy_emptying);
-  assign read_slot = data_slot;
+  assign read_slot = offer_slot;
   assign read_word = read_count[5:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
