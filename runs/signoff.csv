@@ -25,16 +25,16 @@ tortona,bench_token_response_cycles,5
 tortona,bench_turnaround_max_utmi_clocks,7
 tortona,bench_workload_end_ns,1.18334e+06
 tortona,bench_workload_start_ns,208866
-tortona,cell_area_um2,954171
+tortona,cell_area_um2,960953
 tortona,core_area_um2,3.84862e+06
 tortona,die_area_um2,7.24686e+06
-tortona,excepted_endpoints,2552
+tortona,excepted_endpoints,2560
 tortona,exceptions,33
-tortona,hold_slack_ns,0.110809
+tortona,hold_slack_ns,0.103385
 tortona,max_delays_ns,8.695
 tortona,period_ns,8.695
-tortona,power_mw,32.1956
-tortona,setup_slack_ns,0.413423
-tortona,synth_cells,31979
-tortona,timed_endpoints,48248
-tortona,wire_length_um,3.85514e+06
+tortona,power_mw,32.8224
+tortona,setup_slack_ns,0.331744
+tortona,synth_cells,31759
+tortona,timed_endpoints,47981
+tortona,wire_length_um,3.78886e+06
