@@ -724,12 +724,12 @@ Scan chains
 =====  ===============  ===================  ===================  =====  ==================
 Chain  Clock            Scan in              Scan out             Flops  Falling-edge flops
 =====  ===============  ===================  ===================  =====  ==================
-0      ``core_clk``     ``link_rx_data[0]``  ``link_tx_data[0]``  1355   0
-1      ``core_clk``     ``link_rx_data[1]``  ``link_tx_data[1]``  1356   0
-2      ``core_clk``     ``link_rx_data[2]``  ``link_tx_data[2]``  1356   0
-3      ``core_clk``     ``link_rx_data[3]``  ``link_tx_data[3]``  1352   0
-4      ``core_clk``     ``link_rx_data[4]``  ``link_tx_data[4]``  1356   0
-5      ``core_clk``     ``link_rx_data[5]``  ``link_tx_data[5]``  1354   0
+0      ``core_clk``     ``link_rx_data[0]``  ``link_tx_data[0]``  1346   0
+1      ``core_clk``     ``link_rx_data[1]``  ``link_tx_data[1]``  1346   0
+2      ``core_clk``     ``link_rx_data[2]``  ``link_tx_data[2]``  1346   0
+3      ``core_clk``     ``link_rx_data[3]``  ``link_tx_data[3]``  1342   0
+4      ``core_clk``     ``link_rx_data[4]``  ``link_tx_data[4]``  1346   0
+5      ``core_clk``     ``link_rx_data[5]``  ``link_tx_data[5]``  1344   0
 6      ``utmi_clk``     ``link_rx_data[6]``  ``link_tx_data[6]``  498    4
 7      ``link_rx_clk``  ``link_rx_data[7]``  ``link_tx_data[7]``  451    18
 =====  ===============  ===================  ===================  =====  ==================
@@ -766,17 +766,15 @@ A fix is made on the routed database, never by placing or routing the die again:
    ``outline`` kept, so that any change outside the metal and via layers fails.
 
 Release 1.3.1 was made so on release 1.3's base layers, with 14 spare gates and no spare flop
-(``eco/release_1_3_1.eco``). Its change is in ``rtl/`` now, so the base layers of releases 1.4 and 1.5
+(``eco/release_1_3_1.eco``). Its change is in ``rtl/`` now, so the base layers of releases 1.4 to 1.6
 carry it in their logic and every spare is free. ``make release-1.3.1`` rebuilds release 1.3.1's layout
 from its own commit.
 
 Known limits of this release
 ============================
 
-Release 1.5 passes the sign-off command with the release bars (run 105). Its core utilization before
-scan is 52.51% against the specification's 52%, because the repairs of this release added logic to a core
-that is frozen with the die and package, so the release is not signed off. These behaviours are worth
-knowing:
+Release 1.6 passes the sign-off command with the release bars (run 115), and its core utilization
+before scan is 52.41%. These behaviours are worth knowing:
 
 * A device that sends more than its endpoint's maximum packet across the end of a microframe delays the
   far die's next SOF by the rest of that packet (0.8 us was seen). The die does not disable the port on
@@ -791,7 +789,7 @@ knowing:
   shortest value that it tests.
 * Hold paths into the SRAMs are timed at the fast corner with the SRAMs' fast Liberty, which is
   characterized at -55 C, against -40 C for the cells. The kit has no SRAM view at -40 C. In this
-  release the worst fast hold path is +0.111 ns.
+  release the worst fast hold path is +0.103 ns.
 * The Liberty timing model of the hand-off views holds the clock reconvergence credit of the die's 5%
   derate in its register arcs at the link outputs, and its arcs are bounded by the flat netlist at the
   board edges of the constraints, so time it under the die's own constraints (`Hand-off views`_).
@@ -804,11 +802,16 @@ The following were found by reading the RTL and not shown in a run:
 * A forwarded bus reset that is still in the link when the far die reports a disconnect resets the next
   device that attaches, once, before the host's own reset.
 * The far die sends MSG_SPLIT_RESULT only with ERR.
+* The head halts a control entry on every MSG_RESULT STALL. A STALL for an earlier OUT of the entry that
+  reaches the head after the host's next SETUP therefore halts the entry for the new transfer, and its
+  IN can be answered with STALL.
+* The head's bus event queue keeps one event of each kind and sends them lowest code first. A suspend
+  followed by a reset that the link holds back reaches the far die as reset, then suspend.
 
 The kit's extra DRC rules, which a release of over 10,000 cells leaves out, found 0 violations of 863
 rules and density on release 1.1's GDS (run 48), on release 1.2's (run 67), on release 1.3's (run 68),
 on release 1.3.1's (run 78) and on release 1.4's (run 94), with the 1,008 markers where a bond pad
-meets its I/O cell inside the kit's black boxes not counted, as in the main deck. On release 1.5's GDS
-they had not finished when these notes were written (run 109).
+meets its I/O cell inside the kit's black boxes not counted, as in the main deck. They were not run to
+the end on release 1.5's GDS (run 109), nor on release 1.6's.
 
 What was not run: scan capture (only shift is specified and timed).

@@ -109,3 +109,10 @@ run,change,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 107,.ci/run on a clean clone of 8b20fbb with an empty HOME (19:37): 14 passed; 0 failed (make check reports the utilization as a miss listed in signoff/pending),ci,,,,,,
 108,on run 105's checkout: make handoff (8 min) and make handoff-check PASS 95 items; make pinout-check FAIL (the scan-chain table held release 1.4's chain lengths); make pinout rewrote it and pinout-check then PASS,handoff,,,,,,
 109,the kit's extra DRC rules on release 1.5's GDS (build/t15; the same final.def as run 105; --only drc -j 2; started 04:57 beside the other runs): not finished when the documents were committed,drc,,,,,,
+110,release 1.6's RTL (e38b94a: the two repairs and the three register savings): make synth (31787 cells; 9019 registers); make finish BUILD=build/t16 (final.def d629a63e3d95f9c1; 2245 hold buffers); make check: utilization 52.41% (52.407%) and 0 failed; signoff --only slack clocks electrical constrained sdc exceptions crossings: 7 passed (setup +0.332 hold +0.103),route,0.332,0.000,0.103,,0,
+111,record renewed on release 1.6's layout (build/t16; --only lock design bench size placement routing slack exceptions constrained power goals parasitics frozen equiv rtl --record; 26 min): 15 passed; figures written (setup 0.332 hold 0.103 power 32.822 mW synth_cells 31759 wire 3.79 m),signoff,0.332,0.000,0.103,,,
+112,bench coverage and mutants on release 1.6's RTL (--only lock design bench coverage mutants): bench 17 of 17 (67 s of runs); coverage 96.12% and 94.76%; mutants PASS 26 of 30 and 19 of 20 (survivors 1 5 20 30 109),mutants,,,,,,
+113,on build/t16: check-scan PASS (8 chains; both straps); check-xprop PASS; check-gating PASS 98.4% (8871 of 9019); check-bist PASS (348 s); make mutant-proofs: rxerror request timer handshake short_done reset_skipped_hot exit 0 and take_word exit 2; spare-reach PASS (median 149.1 um; worst 498.0 um); spare-report PASS; pinout rewrote the chain lengths and pinout-check PASS,checks,,,,,,
+114,power workloads on release 1.6's layout (build/t16; three --only power runs at typical; power_ratio.py): full load 32.82 mW; idle 5.28 mW (12.2%); partial 11.53 mW (35.3%); PASS,power,,,,,,
+116,.ci/run on a clean clone of d5aac51 with an empty HOME (20:27): 14 passed; 0 failed,ci,,,,,,
+115,release 1.6: signoff run signoff/tortona.toml --release -D layout=build/t16 at fe13be5 (working tree; layout of run 110; 1:28): SIGNOFF PASS with the release bars (32 checks; frozen 4 of 4 against release 1.3.1 rebuilt; goals 18 of 18; record 41 of 41; mutants 26 of 30 and 19 of 20; faults bank_read_order caught); setup +0.332 hold +0.103; clock_skew_ns 1.332; link port skew 0.399 ns; IR 0.203%; DRC 0 (591 rules and density); LVS 27 of 27,signoff,0.332,0.000,0.103,,0,
