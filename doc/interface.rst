@@ -893,8 +893,9 @@ Where requests meet
        OUT packets (drops them if halted or dead) before it resets the toggle. OUT to the control entry is
        NAKed while its SETUP waits.
    * - a new SETUP and IN data of the previous control transfer
-     - The SETUP discards the entry's queued IN data at both dies, and the head drops every IN frame of
-       the entry until the far end's flush marker has arrived.
+     - The SETUP discards the entry's queued IN data at both dies. Until the far end's flush marker has
+       arrived the head drops every IN frame of the entry, and a MSG_RESULT or MSG_SPLIT_RESULT of the
+       entry returns its credit but sets neither halt nor dead and leaves the kept split answer alone.
    * - a register message and a link restart
      - Unacknowledged messages are emptied with the replay SRAM, so a far write may be lost and a far
        read may never complete. Read STATUS.far_done with a timeout, and configure the far die again after

@@ -431,6 +431,7 @@ module host_engine
   logic [5:0] release_add_slot;
   logic result_control;
   logic op_key_pending;
+  logic result_stale;
   logic [N-1:0] setup_pending;
 
   // restart walk
@@ -1319,6 +1320,11 @@ module host_engine
   assign result_control = update_hot.kind == KIND_CONTROL;
   assign op_key_pending = (32'(op_key) < N) ? setup_pending[op_key[INDEX_BITS-1:0]] : 1'b0;
 
+  // A result that arrives while the entry holds a SETUP not yet sent, or waits for a flush marker,
+  // belongs to a transfer that the flush ended. It returns its credit but leaves the halt, the dead
+  // flag and the kept split answer to the new transfer.
+  assign result_stale = (update_state.flushes != '0) | op_key_pending;
+
   always_comb begin
     new_state = update_state;
     new_hot = update_hot;
@@ -1385,18 +1391,18 @@ module host_engine
         if (~result_control & (update_state.count != '0)) begin
           new_state.count = update_state.count - 1'b1;
         end
-        if (op_pid == PID_STALL) begin
+        if ((op_pid == PID_STALL) & ~result_stale) begin
           new_hot.halt = 1'b1;
         end
-        if (op_pid == PID_ERR) begin
+        if ((op_pid == PID_ERR) & ~result_stale) begin
           new_hot.dead = 1'b1;
         end
-        if (update_state.split) begin
+        if (update_state.split & ~result_stale) begin
           new_state.answer = answer_of(op_pid);
         end
       end
       OP_SPLIT_RESULT: begin
-        write_back = 1'b1;
+        write_back = ~result_stale;
         new_state.answer = answer_of(op_pid);
       end
       OP_RELEASE: begin
