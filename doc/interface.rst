@@ -582,7 +582,9 @@ Link messages
      - both
      - [3:0] event
      - none
-     - 1 bus reset, 2 suspend, 3 resume, 4 disconnect, 5 connect, 6 remote wake
+     - 1 bus reset, 2 suspend, 3 resume, 4 disconnect, 5 connect, 6 remote wake; events that wait for
+       the link leave in the order they happened, and one seen again while it waits moves behind the
+       others
    * - MSG_RESULT 0x40
      - far to head
      - [3:0] PID (ACK, NAK, STALL, ERR), [9:4] key

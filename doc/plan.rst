@@ -507,7 +507,9 @@ remote wake from the far die is sent as K toward the host. At the far end BUS_SU
 and suspends the device's bus, and BUS_RESUME drives the resume K. A bus event that reaches the far die
 before its bus can take it, as during the connect debounce or a chirp, waits there, and the latest one
 counts: a bus reset or resume cancels a waiting suspend, and a suspend that follows a reset is carried out
-once that reset's chirp is done.
+once that reset's chirp is done. Bus events that wait for the link at the sending die leave in the order
+they happened, and an event seen again while it waits moves behind the others, so the last event to
+arrive is always the bus's latest state.
 
 A K from the device in suspend is a remote wake. The far die is the controlling port of its device's bus,
 so it answers the wake itself and does not wait for the host (USB 2.0, sections 7.1.7.7 and 11.9). Once

@@ -137,6 +137,9 @@ module clock_reset
   logic remote_connect;
   logic far_absent;
   logic [5:0] events_pending;
+  logic [5:0] events_seen;
+  logic [14:0] event_order;
+  logic [5:0] event_oldest;
   logic event_change;
   logic event_clk;
 
@@ -446,8 +449,9 @@ module clock_reset
   assign usb_suspend_event = suspend_seen;
   assign usb_resume_event = resume_seen;
 
-  // Queue one event of each kind for the active engine, oldest kinds first. The queue takes a clock
-  // only when an event arrives or leaves.
+  // Queue one event of each kind for the active engine and offer the oldest first. An event seen
+  // again moves to the newest place, so the last event that leaves is the bus's latest state. The
+  // queue takes a clock only when an event arrives or leaves.
   assign event_change = bus_event_valid & bus_event_ready | bus_reset_seen | suspend_seen | resume_seen
                       | disconnect_seen | connect_seen;
 
@@ -458,6 +462,17 @@ module clock_reset
     .gated_clk(event_clk)
   );
 
+  // events of this cycle by code
+  always_comb begin
+    events_seen = 6'd0;
+    events_seen[BUS_RESET - 1] = bus_reset_seen;
+    events_seen[BUS_SUSPEND - 1] = suspend_seen;
+    events_seen[BUS_RESUME - 1] = resume_seen & ~role;
+    events_seen[BUS_REMOTE_WAKE - 1] = resume_seen & role;
+    events_seen[BUS_DISCONNECT - 1] = disconnect_seen;
+    events_seen[BUS_CONNECT - 1] = connect_seen;
+  end
+
   always_ff @(posedge event_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       events_pending <= 6'd0;
@@ -467,23 +482,46 @@ module clock_reset
           events_pending[code - 1] <= 1'b0;
         end
       end
-      if (bus_reset_seen) begin
-        events_pending[BUS_RESET - 1] <= 1'b1;
+      for (int index = 0; index < 6; index++) begin
+        if (events_seen[index]) begin
+          events_pending[index] <= 1'b1;
+        end
       end
-      if (suspend_seen) begin
-        events_pending[BUS_SUSPEND - 1] <= 1'b1;
+    end
+  end
+
+  // Keep one bit for each pair of codes, set when the lower code came first. Events of one cycle go
+  // in code order.
+  function automatic int pair_index(input int first, input int second);
+    return first * 6 - first * (first + 1) / 2 + second - first - 1;
+  endfunction
+
+  always_ff @(posedge event_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_order <= 15'd0;
+    end else begin
+      for (int first = 0; first < 6; first++) begin
+        for (int second = first + 1; second < 6; second++) begin
+          if (events_seen[second]) begin
+            event_order[pair_index(first, second)] <= 1'b1;
+          end else if (events_seen[first]) begin
+            event_order[pair_index(first, second)] <= 1'b0;
+          end
+        end
       end
-      if (resume_seen & ~role) begin
-        events_pending[BUS_RESUME - 1] <= 1'b1;
-      end
-      if (resume_seen & role) begin
-        events_pending[BUS_REMOTE_WAKE - 1] <= 1'b1;
-      end
-      if (disconnect_seen) begin
-        events_pending[BUS_DISCONNECT - 1] <= 1'b1;
-      end
-      if (connect_seen) begin
-        events_pending[BUS_CONNECT - 1] <= 1'b1;
+    end
+  end
+
+  // offer the oldest waiting event
+  always_comb begin
+    for (int index = 0; index < 6; index++) begin
+      event_oldest[index] = events_pending[index];
+      for (int other = 0; other < 6; other++) begin
+        if (other < index) begin
+          event_oldest[index] = event_oldest[index] & (~events_pending[other] | ~event_order[pair_index(other, index)]);
+        end else if (other > index) begin
+          event_oldest[index] = event_oldest[index] & (~events_pending[other] | event_order[pair_index(index, other)]);
+        end
       end
     end
   end
@@ -491,7 +529,7 @@ module clock_reset
   always_comb begin
     bus_event_code = 4'd0;
     for (int code = 6; code >= 1; code--) begin
-      if (events_pending[code - 1]) begin
+      if (event_oldest[code - 1]) begin
         bus_event_code = 4'(code);
       end
     end
