@@ -854,9 +854,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of the finished die, then the project's own checks on its final netlist. Every step runs even
-# when an earlier one fails, so that one run lists every miss. The whole run takes most of an hour.
-SIGNOFF_STEPS := signoff-command check check-scan check-xprop check-gating check-bist power-workloads
+# Sign-off of the finished die, the project's own checks on its final netlist, and the hand-off views
+# of the same layout read back against sign-off's report. Every step runs even when an earlier one
+# fails, so that one run lists every miss. The whole run takes about two and a half hours.
+SIGNOFF_STEPS := signoff-command check check-scan check-xprop check-gating check-bist power-workloads \
+	handoff handoff-check pinout-check
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.png
 	@passed=0; failed=0; \
