@@ -724,12 +724,12 @@ Scan chains
 =====  ===============  ===================  ===================  =====  ==================
 Chain  Clock            Scan in              Scan out             Flops  Falling-edge flops
 =====  ===============  ===================  ===================  =====  ==================
-0      ``core_clk``     ``link_rx_data[0]``  ``link_tx_data[0]``  1346   0
-1      ``core_clk``     ``link_rx_data[1]``  ``link_tx_data[1]``  1346   0
-2      ``core_clk``     ``link_rx_data[2]``  ``link_tx_data[2]``  1346   0
-3      ``core_clk``     ``link_rx_data[3]``  ``link_tx_data[3]``  1342   0
-4      ``core_clk``     ``link_rx_data[4]``  ``link_tx_data[4]``  1346   0
-5      ``core_clk``     ``link_rx_data[5]``  ``link_tx_data[5]``  1344   0
+0      ``core_clk``     ``link_rx_data[0]``  ``link_tx_data[0]``  1348   0
+1      ``core_clk``     ``link_rx_data[1]``  ``link_tx_data[1]``  1348   0
+2      ``core_clk``     ``link_rx_data[2]``  ``link_tx_data[2]``  1349   0
+3      ``core_clk``     ``link_rx_data[3]``  ``link_tx_data[3]``  1344   0
+4      ``core_clk``     ``link_rx_data[4]``  ``link_tx_data[4]``  1349   0
+5      ``core_clk``     ``link_rx_data[5]``  ``link_tx_data[5]``  1347   0
 6      ``utmi_clk``     ``link_rx_data[6]``  ``link_tx_data[6]``  498    4
 7      ``link_rx_clk``  ``link_rx_data[7]``  ``link_tx_data[7]``  451    18
 =====  ===============  ===================  ===================  =====  ==================
@@ -802,11 +802,11 @@ The following were found by reading the RTL and not shown in a run:
 * A forwarded bus reset that is still in the link when the far die reports a disconnect resets the next
   device that attaches, once, before the host's own reset.
 * The far die sends MSG_SPLIT_RESULT only with ERR.
-* The head halts a control entry on every MSG_RESULT STALL. A STALL for an earlier OUT of the entry that
-  reaches the head after the host's next SETUP therefore halts the entry for the new transfer, and its
-  IN can be answered with STALL.
-* The head's bus event queue keeps one event of each kind and sends them lowest code first. A suspend
-  followed by a reset that the link holds back reaches the far die as reset, then suspend.
+* Messages go ahead of queued data frames on the link, so a MSG_RESULT of a new control transfer can
+  reach the head before the far die's flush marker for its SETUP when other entries' IN data fills the
+  far die's frame queue. The head then takes no halt, dead flag or kept split answer from it. The far
+  entry stays halted or dead, so the STALL or ERR reaches the host at the transfer's status stage at the
+  latest.
 
 The kit's extra DRC rules, which a release of over 10,000 cells leaves out, found 0 violations of 863
 rules and density on release 1.1's GDS (run 48), on release 1.2's (run 67), on release 1.3's (run 68),
