@@ -512,10 +512,9 @@ The read-back compares:
      - the timer, in every timing run above, and its checksum
      - the checksum in sign-off's report
 
-On the views of run 79, made from release 1.3.1's layout of run 77 by ``make handoff``, all 95 items of
-``make handoff-check`` passed. The 1,403 outputs of the free spare cells are on no net and carry no
-parasitics, and neither does the one output that the metal-only change left without load (``_41266_/Y``,
-on a net of one pin), so the check counts them apart from any other unannotated driver.
+On the views of run 123, which ``make signoff`` built from release 1.7's layout, all 95 items of
+``make handoff-check`` passed. The 616 outputs of the free spare cells are on no net and carry no
+parasitics, so the check counts them apart from any other unannotated driver.
 
 .. list-table::
    :header-rows: 1
@@ -526,26 +525,26 @@ on a net of one pin), so the check counts them apart from any other unannotated 
      - Worst hold slack, ``func``
      - Model against flat netlist
    * - ``slow_1p08V_125C``
-     - 652.129 pF
-     - 0.3832 ns
-     - 0.3301 ns
-     - -0.0088 to +0.0000 ns
+     - 647.667 pF
+     - 0.3198 ns
+     - 0.2786 ns
+     - -0.0090 to +0.0000 ns
    * - ``typ_1p20V_25C``
-     - 582.258 pF
-     - 3.5464 ns
-     - 0.1929 ns
+     - 578.274 pF
+     - 2.8172 ns
+     - 0.1793 ns
      - -0.0019 to +0.0000 ns
    * - ``fast_1p32V_m40C``
-     - 512.387 pF
-     - 4.2070 ns
-     - 0.1030 ns
-     - -0.0026 to +0.0001 ns
+     - 508.881 pF
+     - 3.7358 ns
+     - 0.0997 ns
+     - -0.0226 to +0.0001 ns
 
 The capacitance and slack figures equal sign-off's to the last digit shown. The last column is the
 range of the model's port slack less the flat netlist's over the 116 port slacks compared at each
-corner, listed in ``readback/port_slacks_<corner>.txt``. The lowest is at a link output at the slow
-corner and at UTMI ports at the others, and the +0.0001 ns at the fast corner lies within the check's
-round-off of 0.0005 ns. At the nine link outputs of release 1.1's layout the model of run 52 read:
+corner, listed in ``readback/port_slacks_<corner>.txt``. The lowest is at the link receive clock's
+hold at the slow corner, at ``link_tx_ctl`` at the typical corner and at UTMI data outputs at the fast
+corner, and the +0.0001 ns at the fast corner lies within the check's round-off of 0.0005 ns. At the nine link outputs of release 1.1's layout the model of run 52 read:
 
 .. list-table::
    :header-rows: 1
@@ -766,15 +765,15 @@ A fix is made on the routed database, never by placing or routing the die again:
    ``outline`` kept, so that any change outside the metal and via layers fails.
 
 Release 1.3.1 was made so on release 1.3's base layers, with 14 spare gates and no spare flop
-(``eco/release_1_3_1.eco``). Its change is in ``rtl/`` now, so the base layers of releases 1.4 to 1.6
-carry it in their logic and every spare is free. ``make release-1.3.1`` rebuilds release 1.3.1's layout
+(``eco/release_1_3_1.eco``). Its change is in ``rtl/`` now, so the base layers of every release from
+1.4 on carry it in their logic and every spare is free. ``make release-1.3.1`` rebuilds release 1.3.1's layout
 from its own commit.
 
 Known limits of this release
 ============================
 
-Release 1.6 passes the sign-off command with the release bars (run 115), and its core utilization
-before scan is 52.41%. These behaviours are worth knowing:
+Release 1.7 passes the sign-off command with the release bars (run 123), and its core utilization
+before scan is 52.43%. These behaviours are worth knowing:
 
 * A device that sends more than its endpoint's maximum packet across the end of a microframe delays the
   far die's next SOF by the rest of that packet (0.8 us was seen). The die does not disable the port on
@@ -789,7 +788,7 @@ before scan is 52.41%. These behaviours are worth knowing:
   shortest value that it tests.
 * Hold paths into the SRAMs are timed at the fast corner with the SRAMs' fast Liberty, which is
   characterized at -55 C, against -40 C for the cells. The kit has no SRAM view at -40 C. In this
-  release the worst fast hold path is +0.103 ns.
+  release the worst fast hold path is +0.100 ns.
 * The Liberty timing model of the hand-off views holds the clock reconvergence credit of the die's 5%
   derate in its register arcs at the link outputs, and its arcs are bounded by the flat netlist at the
   board edges of the constraints, so time it under the die's own constraints (`Hand-off views`_).
@@ -812,6 +811,6 @@ The kit's extra DRC rules, which a release of over 10,000 cells leaves out, foun
 rules and density on release 1.1's GDS (run 48), on release 1.2's (run 67), on release 1.3's (run 68),
 on release 1.3.1's (run 78) and on release 1.4's (run 94), with the 1,008 markers where a bond pad
 meets its I/O cell inside the kit's black boxes not counted, as in the main deck. They were not run to
-the end on release 1.5's GDS (run 109), nor on release 1.6's.
+the end on release 1.5's GDS (run 109), nor on releases 1.6 and 1.7.
 
 What was not run: scan capture (only shift is specified and timed).

@@ -116,3 +116,11 @@ run,change,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 114,power workloads on release 1.6's layout (build/t16; three --only power runs at typical; power_ratio.py): full load 32.82 mW; idle 5.28 mW (12.2%); partial 11.53 mW (35.3%); PASS,power,,,,,,
 116,.ci/run on a clean clone of d5aac51 with an empty HOME (20:27): 14 passed; 0 failed,ci,,,,,,
 115,release 1.6: signoff run signoff/tortona.toml --release -D layout=build/t16 at fe13be5 (working tree; layout of run 110; 1:28): SIGNOFF PASS with the release bars (32 checks; frozen 4 of 4 against release 1.3.1 rebuilt; goals 18 of 18; record 41 of 41; mutants 26 of 30 and 19 of 20; faults bank_read_order caught); setup +0.332 hold +0.103; clock_skew_ns 1.332; link port skew 0.399 ns; IR 0.203%; DRC 0 (591 rules and density); LVS 27 of 27,signoff,0.332,0.000,0.103,,0,
+117,release 1.6's RTL (rtl/ of 96cd24c) under release 1.7's testbench (Verilator; seed 1; runtest control splits suspend): 0 of 3 passed; control: host: IN to key 0 answered with STALL the rules allow NAK; splits: host: complete SETUP split of key 24 answered with STALL the rules allow ACK or NYET; suspend: the far die got bus events reset suspend,bench,,,,,,
+118,release 1.7's RTL (750e6ad: late results ignored until the flush marker; ordered bus events): make synth (31867 cells; 9034 registers); make finish BUILD=build/t17 (20 min; final.def 2d04162fa34a235f; 1570 hold buffers); make check: utilization 52.43% and 0 failed; signoff --only slack clocks electrical constrained sdc exceptions crossings: 7 passed (setup +0.320 hold +0.100; clock_skew_ns 0.808; link port skew 0.371 ns),route,0.320,0.000,0.100,,0,
+119,bench coverage and mutants on release 1.7's RTL and testbench (a9f9b2d; --only lock design bench coverage mutants): bench 17 of 17; coverage 96.32% and 94.97%; mutants PASS 26 of 30 and 19 of 20 (survivors 1 6 20 30 109: the same five as release 1.6),mutants,,,,,,
+120,record renewed on release 1.7's layout (build/t17; --only lock design bench size placement routing slack exceptions constrained power goals parasitics frozen equiv rtl --record; 33 min): 15 passed; goals 18 of 18; frozen 4 of 4; figures written (setup 0.320 hold 0.100 power 31.83 mW synth_cells 31839 wire 3.73 m),record,0.320,0.000,0.100,,0,
+121,on build/t17: make pinout (scan chain lengths rewritten) and pinout-check PASS; spare-reach PASS (median 143.5 um; 99% 360.2 um; worst 531.8 um; every named unit 72 to 234 free gates and 16 to 52 free flops within 150 um); spare-report PASS (676 spare cells; spare clock stopped); layout picture,checks,,,,,,
+122,make mutant-proofs on release 1.7's RTL: rxerror request timer handshake short_done reset_skipped_hot exit 0; take_word exit 2 (undecided),mutants,,,,,,
+123,release 1.7: make signoff RELEASE=1 in a clean checkout of e40d05d (build/ empty; 2:34:38; final.def 2d04162fa34a235f equal to run 118's): SIGNOFF PASS with the release bars (32 checks; frozen 4 of 4 against release 1.3.1 rebuilt; goals 18 of 18; record 41 of 41; mutants 26 of 30 and 19 of 20; faults bank_read_order caught); setup +0.320 hold +0.100; clock_skew_ns 0.808; link port skew 0.371 ns; IR 0.177%; DRC 0 (591 rules and density); LVS 27 of 27; own checks 10 of 10: check 52.43%; check-scan; check-xprop; check-gating 98.4%; check-bist (973 s); power-workloads idle 12.7% partial 35.6%; handoff; handoff-check 95 items; pinout-check,signoff,0.320,0.000,0.100,,0,
+124,.ci/run on a clean clone of e40d05d with an empty HOME: 14 passed; 0 failed; 1239 s,ci,,,,,,
