@@ -15,9 +15,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Feed the core ring from the five VDD and five VSS pads only: their core-side pins are the only ones
-# that face the ring.
+# that face the ring. The two rings are 10 um wide and run the core's whole side, so they stand 5 um
+# apart: the kit's rule TM2.bR asks for 5 um beside a TopMetal2 line wider than 5 um over a run of more
+# than 50 um.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 5.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 5.0 \
   -connect_to_pads
 
 # rails and top straps
