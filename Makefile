@@ -842,7 +842,7 @@ model:
 
 # continuous integration
 CI_STEPS := bench random-start random-start-bad bank-order bank-order-bad place equiv early check \
-	check-bad-input rc-split-bad spare-reach-bad spare-report-bad spare-cost-bad
+	check-bad-input rc-split-bad spare-reach-bad spare-report-bad spare-cost-bad wide-space-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -857,7 +857,7 @@ ci:
 # Sign-off of the finished die, the project's own checks on its final netlist, and the hand-off views
 # of the same layout read back against sign-off's report. Every step runs even when an earlier one
 # fails, so that one run lists every miss. The whole run takes about two and a half hours.
-SIGNOFF_STEPS := signoff-command check check-scan check-xprop check-gating check-bist power-workloads \
+SIGNOFF_STEPS := signoff-command wide-space check check-scan check-xprop check-gating check-bist power-workloads \
 	handoff handoff-check pinout-check
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.png
@@ -873,6 +873,27 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.png
 # RELEASE=1 runs the command with the release bars, under which nothing may stay open.
 signoff-command: $(BUILD)/final.gds release-1.3.1
 	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(RELEASE)),--release)
+
+# Space beside wide TopMetal2 lines (the kit's rule TM2.bR) on the final GDS, measured between every line
+# and every wide line: the kit's deck, and with it the sign-off command's DRC, measures a line beside a
+# wide one with the wide line's own edges shielding it, and so never two wide lines side by side.
+WIDE_SPACE = $(PYTHON) scripts/wide_space.py
+WIDE_SPACE_CASES := $(CHECK_WORK)/wide_space_cases
+
+.PHONY: wide-space wide-space-bad
+wide-space: $(BUILD)/final.gds
+	@mkdir -p $(CHECK_WORK)
+	$(WIDE_SPACE) --gds $(BUILD)/final.gds --top $(TOP) --report $(CHECK_WORK)/wide_space.txt
+
+# The check must pass on two 10 um TopMetal2 lines 200 um long and 5.0 um apart, and fail on the same
+# lines 3.0 um apart.
+wide-space-bad:
+	@mkdir -p $(WIDE_SPACE_CASES)
+	$(PYTHON) tests/cases/tm2_ring_pair.py 5.0 $(WIDE_SPACE_CASES)/apart.gds
+	$(PYTHON) tests/cases/tm2_ring_pair.py 3.0 $(WIDE_SPACE_CASES)/close.gds
+	$(WIDE_SPACE) --gds $(WIDE_SPACE_CASES)/apart.gds --top tm2_ring_pair --report $(WIDE_SPACE_CASES)/apart.txt
+	@$(call expect_failure,$(WIDE_SPACE) --gds $(WIDE_SPACE_CASES)/close.gds --top tm2_ring_pair \
+	  --report $(WIDE_SPACE_CASES)/close.txt,wide_space_bad,'TM2.bR: 1 marker' '(100.00, 11.50)')
 
 # Standard-cell power of the idle and partial workloads against full load, each from the sign-off
 # command's power check on the final netlist with that workload's run and window.
