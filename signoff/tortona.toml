@@ -18,13 +18,13 @@ synth = "$layout/synth/tortona.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Every release since 1.5 builds new base layers from repaired RTL, and keeps release 1.3.1's pad ring,
-# pins, pin order and die, so that it fits the same package and board. make release-1.3.1 rebuilds release
-# 1.3.1's layout from its own commit.
+# Every release since 1.5 builds new base layers, and keeps release 1.3.1's pad ring, pins, pin order and
+# die, so that it fits the same package and board. make release-1.3.1 rebuilds release 1.3.1's layout from
+# its own commit.
 [frozen]
 start = "build/release_1_3_1/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.7 keeps release 1.3.1's package, pads, pin order and die on new base layers"
+reason = "release 1.7.1 keeps release 1.3.1's package, pads, pin order and die on new base layers"
 
 # the kit's cells with its pad ring, since the layout holds pads and bond pads
 [platform]
