@@ -512,7 +512,7 @@ The read-back compares:
      - the timer, in every timing run above, and its checksum
      - the checksum in sign-off's report
 
-On the views of run 123, which ``make signoff`` built from release 1.7's layout, all 95 items of
+On the views of run 132, which ``make signoff`` built from release 1.7.1's layout, all 95 items of
 ``make handoff-check`` passed. The 616 outputs of the free spare cells are on no net and carry no
 parasitics, so the check counts them apart from any other unannotated driver.
 
@@ -525,7 +525,7 @@ parasitics, so the check counts them apart from any other unannotated driver.
      - Worst hold slack, ``func``
      - Model against flat netlist
    * - ``slow_1p08V_125C``
-     - 647.667 pF
+     - 647.666 pF
      - 0.3198 ns
      - 0.2786 ns
      - -0.0090 to +0.0000 ns
@@ -533,18 +533,18 @@ parasitics, so the check counts them apart from any other unannotated driver.
      - 578.274 pF
      - 2.8172 ns
      - 0.1793 ns
-     - -0.0019 to +0.0000 ns
+     - -0.0019 to +0.0001 ns
    * - ``fast_1p32V_m40C``
      - 508.881 pF
      - 3.7358 ns
      - 0.0997 ns
-     - -0.0226 to +0.0001 ns
+     - -0.0225 to +0.0001 ns
 
 The capacitance and slack figures equal sign-off's to the last digit shown. The last column is the
 range of the model's port slack less the flat netlist's over the 116 port slacks compared at each
 corner, listed in ``readback/port_slacks_<corner>.txt``. The lowest is at the link receive clock's
 hold at the slow corner, at ``link_tx_ctl`` at the typical corner and at UTMI data outputs at the fast
-corner, and the +0.0001 ns at the fast corner lies within the check's round-off of 0.0005 ns. At the nine link outputs of release 1.1's layout the model of run 52 read:
+corner, and the +0.0001 ns at the typical and fast corners lies within the check's round-off of 0.0005 ns. At the nine link outputs of release 1.1's layout the model of run 52 read:
 
 .. list-table::
    :header-rows: 1
@@ -772,7 +772,7 @@ from its own commit.
 Known limits of this release
 ============================
 
-Release 1.7 passes the sign-off command with the release bars (run 123), and its core utilization
+Release 1.7.1 passes the sign-off command with the release bars (run 132), and its core utilization
 before scan is 52.43%. These behaviours are worth knowing:
 
 * A device that sends more than its endpoint's maximum packet across the end of a microframe delays the
@@ -789,6 +789,10 @@ before scan is 52.43%. These behaviours are worth knowing:
 * Hold paths into the SRAMs are timed at the fast corner with the SRAMs' fast Liberty, which is
   characterized at -55 C, against -40 C for the cells. The kit has no SRAM view at -40 C. In this
   release the worst fast hold path is +0.100 ns.
+* Releases 1.0 to 1.7 have the core ring's VDD and VSS rings 3 um apart, and their GDS files break the
+  kit's recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more
+  than 50 um) along the ring's north and south sides; release 1.7's was checked (run 129). Release
+  1.7.1 keeps the same package, pads and pin order with the rings 5 um apart.
 * The Liberty timing model of the hand-off views holds the clock reconvergence credit of the die's 5%
   derate in its register arcs at the link outputs, and its arcs are bounded by the flat netlist at the
   board edges of the constraints, so time it under the die's own constraints (`Hand-off views`_).
@@ -811,6 +815,9 @@ The kit's extra DRC rules, which a release of over 10,000 cells leaves out, foun
 rules and density on release 1.1's GDS (run 48), on release 1.2's (run 67), on release 1.3's (run 68),
 on release 1.3.1's (run 78) and on release 1.4's (run 94), with the 1,008 markers where a bond pad
 meets its I/O cell inside the kit's black boxes not counted, as in the main deck. They were not run to
-the end on release 1.5's GDS (run 109), nor on releases 1.6 and 1.7.
+the end on release 1.5's GDS (run 109), nor on releases 1.6, 1.7 and 1.7.1. The sign-off command's DRC
+does not report two wide lines that stand too close, since the kit's deck lets a wide line's own edges
+shield the line beside it; ``make wide-space`` measures the space beside wide TopMetal2 lines (TM2.bR)
+without shielding and found 0 markers on release 1.7.1's GDS (run 132).
 
 What was not run: scan capture (only shift is specified and timed).

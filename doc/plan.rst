@@ -804,6 +804,12 @@ The grid runs on TopMetal1 and TopMetal2 from a core ring fed by the ten core su
 the keep-out. Metal1 rails feed the cells, and Metal5 straps cross the SRAMs' Metal4 supply pins.
 Signals use Metal1 to Metal5 only.
 
+The core ring's VDD and VSS rings are 10 um wide on TopMetal1 and TopMetal2 and stand 5 um apart, the
+inner one 5 um outside the core, so the ring takes 30 of the 45 um outside the core. The kit's layout
+rules recommend 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um (TM2.bR),
+and the ring's sides run the core's whole length. ``make wide-space`` checks that space on the final
+GDS, since the kit's deck does not measure two wide lines against each other.
+
 The requirement limits static IR drop to 2% per rail at 1.25 times full-load power. Drop scales with
 current, so the limit at full-load power is 2% / 1.25 = 1.6% per rail, 19.2 mV at 1.2 V for VDD and for
 VSS. The die is one level, so it takes the whole budget. The SRAM currents come from the kit's typical

@@ -124,3 +124,12 @@ run,change,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 122,make mutant-proofs on release 1.7's RTL: rxerror request timer handshake short_done reset_skipped_hot exit 0; take_word exit 2 (undecided),mutants,,,,,,
 123,release 1.7: make signoff RELEASE=1 in a clean checkout of e40d05d (build/ empty; 2:34:38; final.def 2d04162fa34a235f equal to run 118's): SIGNOFF PASS with the release bars (32 checks; frozen 4 of 4 against release 1.3.1 rebuilt; goals 18 of 18; record 41 of 41; mutants 26 of 30 and 19 of 20; faults bank_read_order caught); setup +0.320 hold +0.100; clock_skew_ns 0.808; link port skew 0.371 ns; IR 0.177%; DRC 0 (591 rules and density); LVS 27 of 27; own checks 10 of 10: check 52.43%; check-scan; check-xprop; check-gating 98.4%; check-bist (973 s); power-workloads idle 12.7% partial 35.6%; handoff; handoff-check 95 items; pinout-check,signoff,0.320,0.000,0.100,,0,
 124,.ci/run on a clean clone of e40d05d with an empty HOME: 14 passed; 0 failed; 1239 s,ci,,,,,,
+125,.ci/run on a clean clone of 14d2e4a with an empty HOME: 14 passed; 0 failed; 1278 s,ci,,,,,,
+126,make finish at 14d2e4a in an empty build (release 1.7's layout again; about 5 min at 4 threads): final.def 2d04162fa34a235f equal to run 118's,route,,,,,,
+127,the kit's TopMetal2 table (run_drc.py --table topmetal2; TM2.a TM2.b TM2.bR executed) on run 126's GDS: 0 markers in deep mode (61 s) and in flat mode (770 s); on two 10 um TopMetal2 lines 200 um long 3.0 and 5.0 um apart (deep): 0 markers each,drc,,,,,0,
+128,make finish at c9fc5d8 (core ring's rings 5.0 um apart; about 5 min at 4 threads): final.def ca57e97b776c81ad; equal to run 126's outside special nets and fill,route,,,,,,
+129,scripts/wide_space.py (TM2.bR without shielding): run 126's GDS FAIL 2 markers at (1346.16 350.16) and (1346.16 2344.98) each 1999.76 x 3.00 um (3 s); run 128's GDS PASS 0 markers; make wide-space-bad: 5.0 um case PASS and 3.0 um case FAIL at (100.00 11.50) as expected,drc,,,,,0,
+130,probe (KLayout script in deep mode; not in the project) on run 128's GDS: M1.e M1.f M2.e to M5.e M2.f to M5.f in the kit's shielded form and without shielding: 0 and 0 markers for each rule (M1.e 224 s),drc,,,,,0,
+131,record renewed on release 1.7.1's layout (run 128's build; --only lock design bench size placement routing slack exceptions constrained power goals parasitics frozen equiv rtl --record -j 8; 16 min): 15 passed; goals 18 of 18; frozen 4 of 4; 39 figures written equal to run 120's (runs/signoff.csv unchanged: setup 0.320 hold 0.100 power 31.83 mW synth_cells 31839 wire 3.73 m),record,0.320,0.000,0.100,,0,
+132,release 1.7.1: make signoff RELEASE=1 in a clean checkout of 39f6a73 (build/ empty; 1:09:52; final.def ca57e97b776c81ad equal to run 128's): SIGNOFF PASS with the release bars (32 checks; frozen 4 of 4 against release 1.3.1 rebuilt 3eddf50b1da36fa6; goals 18 of 18; record 41 of 41; mutants 26 of 30 and 19 of 20; faults bank_read_order caught); setup +0.320 hold +0.100; clock_skew_ns 0.808; link port skew 0.371 ns; IR 0.177% (2.13 mV); DRC 0 (591 rules and density); LVS 27 of 27; own steps 11 of 11: wide-space 0 markers; check 52.43%; check-scan; check-xprop; check-gating 98.4%; check-bist; power-workloads idle 12.7% partial 35.6%; handoff; handoff-check 95 items; pinout-check,signoff,0.320,0.000,0.100,,0,
+133,.ci/run on a clean clone of 39f6a73 with an empty HOME: 15 passed (wide-space-bad new); 0 failed; 672 s,ci,,,,,,
