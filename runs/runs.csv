@@ -133,3 +133,4 @@ run,change,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 131,record renewed on release 1.7.1's layout (run 128's build; --only lock design bench size placement routing slack exceptions constrained power goals parasitics frozen equiv rtl --record -j 8; 16 min): 15 passed; goals 18 of 18; frozen 4 of 4; 39 figures written equal to run 120's (runs/signoff.csv unchanged: setup 0.320 hold 0.100 power 31.83 mW synth_cells 31839 wire 3.73 m),record,0.320,0.000,0.100,,0,
 132,release 1.7.1: make signoff RELEASE=1 in a clean checkout of 39f6a73 (build/ empty; 1:09:52; final.def ca57e97b776c81ad equal to run 128's): SIGNOFF PASS with the release bars (32 checks; frozen 4 of 4 against release 1.3.1 rebuilt 3eddf50b1da36fa6; goals 18 of 18; record 41 of 41; mutants 26 of 30 and 19 of 20; faults bank_read_order caught); setup +0.320 hold +0.100; clock_skew_ns 0.808; link port skew 0.371 ns; IR 0.177% (2.13 mV); DRC 0 (591 rules and density); LVS 27 of 27; own steps 11 of 11: wide-space 0 markers; check 52.43%; check-scan; check-xprop; check-gating 98.4%; check-bist; power-workloads idle 12.7% partial 35.6%; handoff; handoff-check 95 items; pinout-check,signoff,0.320,0.000,0.100,,0,
 133,.ci/run on a clean clone of 39f6a73 with an empty HOME: 15 passed (wide-space-bad new); 0 failed; 672 s,ci,,,,,,
+134,.ci/run on a clean clone of e9681bf (release 1.7.1 documents) with an empty HOME: 15 passed; 0 failed; 563 s,ci,,,,,,
