@@ -761,10 +761,10 @@ Head answers
    * - Token
      - Answer
    * - IN
-     - the head slot's packet with the entry's toggle; NAK with an empty queue; STALL when halted or at a
-       STALL marker; none when dead. The slot stays until the host's ACK (the next receive entry after the
-       packet is a HANDSHAKE ACK), which pops the queue, flips the toggle and sends MSG_IN_FREE; anything
-       else leaves the packet for a resend with the same toggle.
+     - the head slot's packet with the entry's toggle, also when halted; NAK with an empty queue; STALL at
+       a STALL marker, or when halted with an empty queue; none when dead. The slot stays until the host's
+       ACK (the next receive entry after the packet is a HANDSHAKE ACK), which pops the queue, flips the
+       toggle and sends MSG_IN_FREE; anything else leaves the packet for a resend with the same toggle.
    * - OUT
      - armed ACK when there is room (far credit, free local slot, entry queue below 4, data-frame queue
        below 7), armed NYET when the packet takes the last of any of these, armed NAK otherwise; STALL
@@ -784,8 +784,8 @@ Head answers
    * - complete-split, OUT or SETUP
      - the kept answer (ACK, NAK, STALL, ERR), cleared when given; NYET while none; ERR when dead
    * - complete-split, IN
-     - queued data (no host handshake follows); STALL at a STALL marker or when halted; ERR when the far
-       end reported ERR or the entry is dead; NAK when empty
+     - queued data, also when halted (no host handshake follows); STALL at a STALL marker, or when halted
+       with an empty queue; ERR when the far end reported ERR or the entry is dead; NAK when empty
 
 The far end sends each OUT or SETUP packet with the PID from its descriptor and the stored CRC16, retries
 on NAK at the entry's next turn, and takes NYET as ACK. It marks each IN token, each complete-split
