@@ -218,6 +218,7 @@ module device_engine
   logic is_in_entry;
   logic [1:0] flush_total_change;
   logic [6:0] flush_total;
+  logic [3:0] marker_depth;
   logic restart_walk;
   logic [5:0] restart_key;
 
@@ -600,6 +601,19 @@ module device_engine
     end
   end
 
+  // frames queued up to the newest flush marker
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_depth <= '0;
+    end else if (link_restart) begin
+      marker_depth <= '0;
+    end else if (data_fifo_push & store_marker & (store_pid == PID_MDATA)) begin
+      marker_depth <= data_fifo_count + 4'd1 - {3'd0, data_fifo_pop};
+    end else if (data_fifo_pop & (marker_depth != '0)) begin
+      marker_depth <= marker_depth - 1'b1;
+    end
+  end
+
   // walk every entry after a link restart
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -855,10 +869,12 @@ module device_engine
   assign last_try = entry_state.answer[1:0] == 2'(FAR_TRIES - 1);
 
   // A control entry's SETUP came after the flush on the link, so it closes the flush with the marker
-  // before it is sent. The packets queued ahead of it came before the flush and are delivered first.
-  // A SETUP goes to the device whatever the halt, since a control pipe's stall ends at the next SETUP.
+  // before it is sent or, on a dead entry, answered. The packets queued ahead of it came before the
+  // flush and are delivered first. A SETUP goes to the device whatever the halt, since a control pipe's
+  // stall ends at the next SETUP. It also waits until the marker has left the frame queue, because
+  // messages go ahead of queued frames and the head ignores every result that beats the marker.
   assign control_setup = (entry_hot.kind == KIND_CONTROL) & (desc_rd_data.pid == PID_SETUP);
-  assign setup_after_flush = entry_queue & control_setup & ~entry_hot.dead;
+  assign setup_after_flush = entry_queue & control_setup;
   assign desc_rd_slot = (step == STEP_ORPHAN) ? orphan_head : entry_hot.slot;
   assign context_phase = context_word[17:16];
   assign context_remaining = context_word[15:0];
@@ -1088,7 +1104,9 @@ module device_engine
             end
           end else if (entry_queue) begin
             transaction_in <= 1'b0;
-            if (entry_hot.halt & ~control_setup | entry_hot.dead) begin
+            if ((desc_rd_data.pid == PID_SETUP) & ((flush_total != '0) | (marker_depth != '0))) begin
+              step <= STEP_IDLE;
+            end else if (entry_hot.halt & ~control_setup | entry_hot.dead) begin
               message_wanted <= 1'b1;
               message_split <= 1'b0;
               message_pid <= entry_hot.halt ? PID_STALL : PID_ERR;
@@ -1096,7 +1114,7 @@ module device_engine
               step_free <= 1'b1;
               step_free_slot <= entry_hot.slot;
               step <= STEP_FINISH;
-            end else if (((desc_rd_data.pid == PID_SETUP) & (flush_total != '0)) | entry_state.split & split_busy) begin
+            end else if (entry_state.split & split_busy) begin
               step <= STEP_IDLE;
             end else begin
               step <= entry_state.split ? STEP_SEND_SPLIT : STEP_SEND_TOKEN;
