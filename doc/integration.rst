@@ -805,11 +805,6 @@ The following were found by reading the RTL and not shown in a run:
 * A forwarded bus reset that is still in the link when the far die reports a disconnect resets the next
   device that attaches, once, before the host's own reset.
 * The far die sends MSG_SPLIT_RESULT only with ERR.
-* Messages go ahead of queued data frames on the link, so a MSG_RESULT of a new control transfer can
-  reach the head before the far die's flush marker for its SETUP when other entries' IN data fills the
-  far die's frame queue. The head then takes no halt, dead flag or kept split answer from it. The far
-  entry stays halted or dead, so the STALL or ERR reaches the host at the transfer's status stage at the
-  latest.
 
 The kit's extra DRC rules, which a release of over 10,000 cells leaves out, found 0 violations of 863
 rules and density on release 1.1's GDS (run 48), on release 1.2's (run 67), on release 1.3's (run 68),

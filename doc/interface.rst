@@ -897,7 +897,10 @@ Where requests meet
    * - a new SETUP and IN data of the previous control transfer
      - The SETUP discards the entry's queued IN data at both dies. Until the far end's flush marker has
        arrived the head drops every IN frame of the entry, and a MSG_RESULT or MSG_SPLIT_RESULT of the
-       entry returns its credit but sets neither halt nor dead and leaves the kept split answer alone.
+       entry returns its credit but sets neither halt nor dead and leaves the kept split answer alone,
+       since it belongs to the ended transfer. The far end sends the SETUP to the device, or answers it
+       with ERR when the entry is dead, only once the marker has left its frame queue for the link. Every
+       result of the new transfer therefore reaches the head after the marker and takes effect.
    * - a register message and a link restart
      - Unacknowledged messages are emptied with the replay SRAM, so a far write may be lost and a far
        read may never complete. Read STATUS.far_done with a timeout, and configure the far die again after

@@ -430,8 +430,10 @@ SETUPs one at a time as credits and the link allow:
   such a SETUP until no OUT data frame is queued at the head, then flushes each affected entry with the
   reset bit. The far end delivers the entry's earlier OUT packets first (drops them if the endpoint has
   stalled or is dead), then answers with a marker and resets the toggle. Every SETUP waits at the far end
-  until no flush is open there. The link drains the head's queue faster than USB fills it, so the wait
-  ends.
+  until no flush is open there and the markers have left its frame queue for the link. The link drains
+  both queues faster than USB fills them, so the wait ends. The wait keeps every result of the new
+  transfer behind the marker, because messages go ahead of queued data frames and the head takes a
+  result that arrives before the marker for one of the ended transfer.
 * OUT to a control entry is NAKed while its SETUP waits in the store, so control data never overtakes its
   SETUP.
 
