@@ -723,12 +723,12 @@ Scan chains
 =====  ===============  ===================  ===================  =====  ==================
 Chain  Clock            Scan in              Scan out             Flops  Falling-edge flops
 =====  ===============  ===================  ===================  =====  ==================
-0      ``core_clk``     ``link_rx_data[0]``  ``link_tx_data[0]``  1348   0
-1      ``core_clk``     ``link_rx_data[1]``  ``link_tx_data[1]``  1348   0
+0      ``core_clk``     ``link_rx_data[0]``  ``link_tx_data[0]``  1349   0
+1      ``core_clk``     ``link_rx_data[1]``  ``link_tx_data[1]``  1349   0
 2      ``core_clk``     ``link_rx_data[2]``  ``link_tx_data[2]``  1349   0
 3      ``core_clk``     ``link_rx_data[3]``  ``link_tx_data[3]``  1344   0
 4      ``core_clk``     ``link_rx_data[4]``  ``link_tx_data[4]``  1349   0
-5      ``core_clk``     ``link_rx_data[5]``  ``link_tx_data[5]``  1347   0
+5      ``core_clk``     ``link_rx_data[5]``  ``link_tx_data[5]``  1349   0
 6      ``utmi_clk``     ``link_rx_data[6]``  ``link_tx_data[6]``  498    4
 7      ``link_rx_clk``  ``link_rx_data[7]``  ``link_tx_data[7]``  451    18
 =====  ===============  ===================  ===================  =====  ==================

@@ -25,16 +25,16 @@ tortona,bench_token_response_cycles,5
 tortona,bench_turnaround_max_utmi_clocks,7
 tortona,bench_workload_end_ns,1.18334e+06
 tortona,bench_workload_start_ns,208866
-tortona,cell_area_um2,947483
+tortona,cell_area_um2,956642
 tortona,core_area_um2,3.84862e+06
 tortona,die_area_um2,7.24686e+06
-tortona,excepted_endpoints,2552
+tortona,excepted_endpoints,2556
 tortona,exceptions,33
-tortona,hold_slack_ns,0.099689
+tortona,hold_slack_ns,0.098977
 tortona,max_delays_ns,8.695
 tortona,period_ns,8.695
-tortona,power_mw,31.8259
-tortona,setup_slack_ns,0.319761
-tortona,synth_cells,31839
-tortona,timed_endpoints,48052
-tortona,wire_length_um,3.73469e+06
+tortona,power_mw,32.3797
+tortona,setup_slack_ns,0.449836
+tortona,synth_cells,31858
+tortona,timed_endpoints,48076
+tortona,wire_length_um,3.79556e+06

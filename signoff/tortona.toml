@@ -24,7 +24,7 @@ gds = "$layout/final.gds"
 [frozen]
 start = "build/release_1_3_1/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.7.1 keeps release 1.3.1's package, pads, pin order and die on new base layers"
+reason = "release 1.8 keeps release 1.3.1's package, pads, pin order and die on new base layers"
 
 # the kit's cells with its pad ring, since the layout holds pads and bond pads
 [platform]
