@@ -512,7 +512,7 @@ The read-back compares:
      - the timer, in every timing run above, and its checksum
      - the checksum in sign-off's report
 
-On the views of run 132, which ``make signoff`` built from release 1.7.1's layout, all 95 items of
+On the views of run 142, which ``make signoff`` built from release 1.8's layout, all 95 items of
 ``make handoff-check`` passed. The 616 outputs of the free spare cells are on no net and carry no
 parasitics, so the check counts them apart from any other unannotated driver.
 
@@ -525,26 +525,26 @@ parasitics, so the check counts them apart from any other unannotated driver.
      - Worst hold slack, ``func``
      - Model against flat netlist
    * - ``slow_1p08V_125C``
-     - 647.666 pF
-     - 0.3198 ns
-     - 0.2786 ns
+     - 661.533 pF
+     - 0.4498 ns
+     - 0.2498 ns
      - -0.0090 to +0.0000 ns
    * - ``typ_1p20V_25C``
-     - 578.274 pF
-     - 2.8172 ns
-     - 0.1793 ns
-     - -0.0019 to +0.0001 ns
+     - 590.655 pF
+     - 2.9925 ns
+     - 0.1849 ns
+     - -0.0024 to +0.0000 ns
    * - ``fast_1p32V_m40C``
-     - 508.881 pF
-     - 3.7358 ns
-     - 0.0997 ns
-     - -0.0225 to +0.0001 ns
+     - 519.776 pF
+     - 3.8361 ns
+     - 0.0990 ns
+     - -0.0028 to +0.0001 ns
 
 The capacitance and slack figures equal sign-off's to the last digit shown. The last column is the
 range of the model's port slack less the flat netlist's over the 116 port slacks compared at each
 corner, listed in ``readback/port_slacks_<corner>.txt``. The lowest is at the link receive clock's
-hold at the slow corner, at ``link_tx_ctl`` at the typical corner and at UTMI data outputs at the fast
-corner, and the +0.0001 ns at the typical and fast corners lies within the check's round-off of 0.0005 ns. At the nine link outputs of release 1.1's layout the model of run 52 read:
+hold at the slow corner, at ``utmi_txvalid`` at the typical corner and at ``link_tx_ctl`` at the fast
+corner, and the +0.0001 ns at the fast corner lies within the check's round-off of 0.0005 ns. At the nine link outputs of release 1.1's layout the model of run 52 read:
 
 .. list-table::
    :header-rows: 1
@@ -772,8 +772,8 @@ from its own commit.
 Known limits of this release
 ============================
 
-Release 1.7.1 passes the sign-off command with the release bars (run 132), and its core utilization
-before scan is 52.43%. These behaviours are worth knowing:
+Release 1.8 passes the sign-off command with the release bars (run 142), and its core utilization
+before scan is 52.44%. These behaviours are worth knowing:
 
 * A device that sends more than its endpoint's maximum packet across the end of a microframe delays the
   far die's next SOF by the rest of that packet (0.8 us was seen). The die does not disable the port on
@@ -788,11 +788,11 @@ before scan is 52.43%. These behaviours are worth knowing:
   shortest value that it tests.
 * Hold paths into the SRAMs are timed at the fast corner with the SRAMs' fast Liberty, which is
   characterized at -55 C, against -40 C for the cells. The kit has no SRAM view at -40 C. In this
-  release the worst fast hold path is +0.100 ns.
+  release the worst fast hold path is +0.099 ns.
 * Releases 1.0 to 1.7 have the core ring's VDD and VSS rings 3 um apart, and their GDS files break the
   kit's recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more
-  than 50 um) along the ring's north and south sides; release 1.7's was checked (run 129). Release
-  1.7.1 keeps the same package, pads and pin order with the rings 5 um apart.
+  than 50 um) along the ring's north and south sides; release 1.7's was checked (run 129). Releases
+  1.7.1 and 1.8 keep the same package, pads and pin order with the rings 5 um apart.
 * The Liberty timing model of the hand-off views holds the clock reconvergence credit of the die's 5%
   derate in its register arcs at the link outputs, and its arcs are bounded by the flat netlist at the
   board edges of the constraints, so time it under the die's own constraints (`Hand-off views`_).
@@ -805,14 +805,25 @@ The following were found by reading the RTL and not shown in a run:
 * A forwarded bus reset that is still in the link when the far die reports a disconnect resets the next
   device that attaches, once, before the host's own reset.
 * The far die sends MSG_SPLIT_RESULT only with ERR.
+* The far die sends no flush marker for an entry that is not valid there, and counts at most three open
+  flushes of an entry, so a fourth gets no marker. The head then drops the entry's IN frames and results
+  until a link restart. Either needs the two dies' tables to differ, or four flushes of one entry within
+  one marker's trip.
+
+The following was shown in a probe run that is not part of the testbench:
+
+* A control entry that a device's STALL halted and that then goes dead answers its queued SETUPs with
+  MSG_RESULT STALL instead of ERR, since the far die answers with STALL whenever the entry is halted.
+  The head then halts the entry and answers the host with STALL where a dead entry gives no answer.
 
 The kit's extra DRC rules, which a release of over 10,000 cells leaves out, found 0 violations of 863
 rules and density on release 1.1's GDS (run 48), on release 1.2's (run 67), on release 1.3's (run 68),
-on release 1.3.1's (run 78) and on release 1.4's (run 94), with the 1,008 markers where a bond pad
-meets its I/O cell inside the kit's black boxes not counted, as in the main deck. They were not run to
+on release 1.3.1's (run 78), on release 1.4's (run 94) and on release 1.8's (run 144), with the 1,008
+markers where a bond pad meets its I/O cell inside the kit's black boxes not counted, as in the main
+deck. They were not run to
 the end on release 1.5's GDS (run 109), nor on releases 1.6, 1.7 and 1.7.1. The sign-off command's DRC
 does not report two wide lines that stand too close, since the kit's deck lets a wide line's own edges
 shield the line beside it; ``make wide-space`` measures the space beside wide TopMetal2 lines (TM2.bR)
-without shielding and found 0 markers on release 1.7.1's GDS (run 132).
+without shielding and found 0 markers on release 1.8's GDS (run 142).
 
 What was not run: scan capture (only shift is specified and timed).

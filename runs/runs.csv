@@ -134,3 +134,15 @@ run,change,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 132,release 1.7.1: make signoff RELEASE=1 in a clean checkout of 39f6a73 (build/ empty; 1:09:52; final.def ca57e97b776c81ad equal to run 128's): SIGNOFF PASS with the release bars (32 checks; frozen 4 of 4 against release 1.3.1 rebuilt 3eddf50b1da36fa6; goals 18 of 18; record 41 of 41; mutants 26 of 30 and 19 of 20; faults bank_read_order caught); setup +0.320 hold +0.100; clock_skew_ns 0.808; link port skew 0.371 ns; IR 0.177% (2.13 mV); DRC 0 (591 rules and density); LVS 27 of 27; own steps 11 of 11: wide-space 0 markers; check 52.43%; check-scan; check-xprop; check-gating 98.4%; check-bist; power-workloads idle 12.7% partial 35.6%; handoff; handoff-check 95 items; pinout-check,signoff,0.320,0.000,0.100,,0,
 133,.ci/run on a clean clone of 39f6a73 with an empty HOME: 15 passed (wide-space-bad new); 0 failed; 672 s,ci,,,,,,
 134,.ci/run on a clean clone of e9681bf (release 1.7.1 documents) with an empty HOME: 15 passed; 0 failed; 563 s,ci,,,,,,
+135,random-start (Verilator; seed 1) with the far die's marker wait (uncommitted; later 58031af): far control splits resets linkerr PASS; farreset FAIL (known: link outputs 0.5 ns into the far die's reset),bench,,,,,,
+136,bench (--only lock design bench) on release 1.7.1's RTL under the new far-role checks (069729a and c617b3f's bench): far FAIL (MSG_RESULT ACK for key 0 of a packet sent after a flush ahead of that flush's marker at gap 0; MSG_RESULT ERR for key 0 ahead of the marker on the dead entry); 16 of 17,bench,,,,,,
+137,bench (--only lock design bench) with the repair and the new checks: 17 of 17 (45 s and 42 s of runs); marker right behind the IN frame at 7 of 8 gaps,bench,,,,,,
+138,make finish with the repair (rtl of 58031af; about 10 min at 4 threads from synthesis): 31886 cells and 9038 registers from synthesis; utilization 52.44%; flow's ECO slow setup +0.449 fast hold +0.099 ns; final.def c42c27c3db37d695; 1873 hold buffers,route,0.449,,0.099,,,
+139,record renewed on run 138's layout (--only lock design bench size placement routing slack exceptions constrained power goals parasitics frozen equiv rtl --record -j 8; 16 min): 15 passed; goals 18 of 18; frozen 4 of 4; setup 0.450 hold 0.099 power 32.38 mW synth_cells 31858 wire 3.80 m,record,0.450,0.000,0.099,,0,
+140,--only lock design bench coverage mutants on 58031af's RTL and bench: 5 passed; mutants 26 of 30 and 19 of 20; survivors 1 6 20 30 109 as before,bench,,,,,,
+141,--only lock design bench at c617b3f: 17 of 17; the 26 bench figures equal run 139's record,bench,,,,,,
+142,release 1.8: make signoff RELEASE=1 in a clean checkout of c617b3f (build/ empty; 1:18:40; final.def c42c27c3db37d695 equal to run 138's; GDS equal to run 138's without dates): SIGNOFF PASS with the release bars (32 checks; frozen 4 of 4 against release 1.3.1 rebuilt 3eddf50b1da36fa6; goals 18 of 18; record 41 of 41; mutants 26 of 30 and 19 of 20; faults bank_read_order caught); setup +0.450 hold +0.099; clock_skew_ns 1.138; link port skew 0.266 ns; IR 0.176% (2.11 mV); DRC 0 (591 rules and density); LVS 27 of 27; coverage 96.38% 95.09%; own steps 11 of 11: wide-space 0 markers; check 52.44%; check-scan; check-xprop; check-gating 98.4%; check-bist; power-workloads full 32.38 mW idle 12.1% partial 35.2%; handoff; handoff-check 95 items; pinout-check,signoff,0.450,0.000,0.099,,0,
+143,.ci/run on a clean clone of c617b3f with an empty HOME: 15 passed; 0 failed; 711 s,ci,,,,,,
+144,the kit's extra DRC rules on run 138's GDS (content equal to run 142's; extra_rules on in an uncommitted copy of the configuration; --only drc -j 2 with its own --out; 1:59:14): 863 rules and density; 0 violations (1008 bond pad markers inside black boxes not counted),drc,,,,,0,
+145,make power-workloads-slow on run 138's layout (6 min): full load 26.17 mW; idle 4.26 mW 12.0%; partial 9.21 mW 35.2% at slow_1p08V_125C,power,,,,,,
+146,make spare-reach on run 138's final.def: PASS; median 151.1 um; 99% within 380.4 um; worst logic cell 581.3 um from an island; every unit 54 to 252 free spare gates and 12 to 56 free flops within 150 um,spare,,,,,,
