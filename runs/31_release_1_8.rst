@@ -139,9 +139,13 @@ CI on c617b3f (``.ci/run`` on a clean clone with an empty HOME, run 143): 15 pas
 The kit's extra DRC rules (the command's DRC alone with extra_rules on, ``--only drc -j 2``, on run 138's
 GDS, whose content equals run 142's) ran 863 rules and density with 0 violations in 1 h 59 min (run
 144), with the 1,008 markers where a bond pad meets its I/O cell inside the kit's black boxes not
-counted, as in the main deck. The command's own DRC ran the same 591 rules as in run 132, so it still
-does not report two wide lines that stand too close; that item was not tried again on a GDS that breaks
-the rule.
+counted, as in the main deck.
+
+The command's DRC was tried again on a GDS that breaks TM2.bR (run 148): release 1.7's layout rebuilt
+at 14d2e4a (final DEF 2d04162fa34a235f, as in run 126), ``--only drc -j 4``, 38 min. It ran 591 rules
+and density and passed, while ``scripts/wide_space.py`` finds the two markers at (1346.16, 350.16) and
+(1346.16, 2344.98) on the same GDS. The command still does not report two wide lines that stand too
+close, and ``make wide-space`` stays in ``make signoff``.
 
 Found while repairing, not mended
 ---------------------------------

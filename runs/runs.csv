@@ -146,3 +146,5 @@ run,change,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 144,the kit's extra DRC rules on run 138's GDS (content equal to run 142's; extra_rules on in an uncommitted copy of the configuration; --only drc -j 2 with its own --out; 1:59:14): 863 rules and density; 0 violations (1008 bond pad markers inside black boxes not counted),drc,,,,,0,
 145,make power-workloads-slow on run 138's layout (6 min): full load 26.17 mW; idle 4.26 mW 12.0%; partial 9.21 mW 35.2% at slow_1p08V_125C,power,,,,,,
 146,make spare-reach on run 138's final.def: PASS; median 151.1 um; 99% within 380.4 um; worst logic cell 581.3 um from an island; every unit 54 to 252 free spare gates and 12 to 56 free flops within 150 um,spare,,,,,,
+147,.ci/run on a clean clone of f424250 (release 1.8 documents) with an empty HOME: 15 passed; 0 failed; 771 s,ci,,,,,,
+148,the command's DRC tried again on a GDS that breaks TM2.bR: make finish at 14d2e4a in a clean clone (final.def 2d04162fa34a235f as run 126) then --only drc -j 4 with its own --out (38 min): PASS 591 rules and density 0 violations; scripts/wide_space.py on the same GDS: FAIL 2 markers at (1346.16 350.16) and (1346.16 2344.98),drc,,,,,0,

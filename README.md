@@ -81,7 +81,7 @@ Figures come from run 142 at commit c617b3f unless the last column names another
 
 Each item stands in `signoff/pending` or in the integration notes' known limits.
 
-- The sign-off command's DRC runs the kit's deck, which measures a line beside a wide one with the wide line's own edges shielding it, and so reports no two wide lines that stand too close. For TopMetal2 (TM2.bR) the project's `make wide-space` stands in and is a step of `make signoff`; it checks that rule alone. The kit's Metal1 to Metal5 rules of the same form (M1.e, M1.f, Mn.e, Mn.f) were measured once without shielding on release 1.7.1's GDS by a probe outside the project, with 0 markers (run 130), and are not checked in `make signoff` nor were they measured on release 1.8's GDS. The command's DRC ran the same 591 rules in run 142; it was not tried again on a GDS that breaks the rule.
+- The sign-off command's DRC runs the kit's deck, which measures a line beside a wide one with the wide line's own edges shielding it, and so reports no two wide lines that stand too close. For TopMetal2 (TM2.bR) the project's `make wide-space` stands in and is a step of `make signoff`; it checks that rule alone. The kit's Metal1 to Metal5 rules of the same form (M1.e, M1.f, Mn.e, Mn.f) were measured once without shielding on release 1.7.1's GDS by a probe outside the project, with 0 markers (run 130), and are not checked in `make signoff` nor were they measured on release 1.8's GDS. Tried again in run 148: the command's DRC passed release 1.7's layout, rebuilt at its commit, on which `make wide-space` finds the two markers of the core ring.
 - Releases 1.0 to 1.7 have the core ring's rings 3 um apart, and their GDS files break TM2.bR at the ring's north and south sides; release 1.7's was checked (run 129), the earlier ones were not.
 
 - Five mutants of the command's draw survive, within the bars (26 of 30, the bar itself, and 19 of 20 in control), each with a row in `signoff/pending`: `rxerror_in` never reset, the host engine's hot value on a skipped reset and bit 10 of the link start's request timer clear value, all three proved equivalent by `make mutant-proofs` (exit 0, run 122); the link PHY loading a word without `word_complete`, which the equivalence check leaves undecided (exit 2); and the bank arbiter's read order, which `make bank-order` catches on the RTL, but which the draw runs on a flattened netlist that has no arbiter ports (runs/18_bank_read_order.rst).
